@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Findings DR-1 to DR-9 come
+from the first review and SR-1 to SR-5 from a second one. Each fault below was
+shown with a failing case, and each has the test or run that covers it. Run
+names are the testbench runs (``+test=NAME``) and the flow's records in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-1
+     - Four-header flits back to back overran a 16-deep command queue, because
+       the queue was pushed four cycles after ``lrx_ready`` was sampled; the
+       same with one-header flits and ``mc_cmd_ready`` low.
+     - high
+     - A command credit stands for a queue slot and a free table entry and is
+       returned only when a command leaves the queue. The queue is 32 deep.
+     - ``credits``: four-header flits back to back with ``mc_cmd_ready`` low
+       for long stretches, no command lost or duplicated, host never over its
+       credits.
+   * - DR-2
+     - Scarce read-line credits with four-line reads deadlocked: the queue head
+       waited for read-buffer lines, ``lrx_ready`` fell, and the credits that
+       would free the lines could only arrive in a receive flit.
+     - high
+     - ``lrx_ready`` never waits on the memory side or on host credits.
+     - ``credits``: scarce host credits of each kind, long reads, progress
+       watchdog. Murphi replay model (credit loop).
+   * - DR-3
+     - One-header flits all took bank 0, so the 129th outstanding command found
+       no row while the host still held credits.
+     - high
+     - Headers go to banks with a free entry in a round robin, and a flit takes
+       extra cycles when fewer banks are free than it has headers.
+     - ``banks``: more than 384 outstanding one-header commands, all 512 tags
+       used. Two-lane runs of the same test (``make test-lanes2``).
+   * - DR-4
+     - A four-header flit on an idle block issued its commands in cycles 5 to 8,
+       over the bound of 6.
+     - high
+     - The first header enters the ``mc_cmd`` output register at edge 3 with
+       its bank's prefetched row.
+     - ``latency``: every command of one- to four-header flits, at four lanes
+       and at two; ``cmd_latency_cycles`` is the largest.
+   * - DR-5
+     - A core reset zeroed the pass-through flops, so the neighbour's bus
+       carried zero words, which are valid SEC-DED words.
+     - high
+     - The pass-through flops have no reset.
+     - ``reset_core``: ``pt_out`` equals ``pt_in`` of two cycles before in
+       every cycle through the reset.
+   * - DR-6
+     - After a core reset alone, a reused memory tag received the late data of
+       a read issued before the reset.
+     - medium
+     - The link layer and memory controller are in the core reset domain and
+       drop outstanding transfers with ``rst_n``, as the interface
+       specification states.
+     - ``reset_core`` with memory and link models that drop transfers at
+       ``rst_n`` and a scoreboard that flags stale data; ``reset_reg``.
+   * - DR-7
+     - The template choice could not tell where the next data header fell in
+       the stream and did not see the output skid, so with ``ltx_ready`` low a
+       flit was chosen with nowhere to go.
+     - medium
+     - The choice also reads the next data-header offset and whether the skid
+       can take two more flits.
+     - Murphi transmit pipeline model. ``replay``: four-line reads with
+       ``ltx_ready`` low for one to four cycles at every phase.
+   * - DR-8
+     - The stage budget assumed 60 ps of flop overhead where ASAP7's scan flop
+       at SS needs 97 ps in LVT, and the choice loop with an adder was 560 ps
+       deep.
+     - medium
+     - 590 ps of logic per stage, no adder in the choice loop, next flags
+       computed ahead for every template.
+     - Placed timing at SS with scan flops, clock gates, OCV and uncertainty;
+       the choice loop's worst path is quoted in runs/.
+   * - DR-9
+     - 576 crossing pins in a 36 um column need 1.3 M5 tracks a pin.
+     - medium
+     - The column is about 60 um wide with pins on M5 and M7.
+     - The floorplan check script (pin sides, layers and matching x of
+       ``pt_in`` and ``pt_out``).
+   * - SR-1
+     - With a nak for every out-of-sequence flit, one loss gave 40 naks and
+       passed the replay limit; with one nak per gap, a lost replayed flit
+       stopped the link; and a lost last flit before an idle period was never
+       recovered.
+     - high
+     - One nak per gap, dropping until the expected flit arrives, duplicates
+       acknowledged again, and a replay time-out on both sides.
+     - ``replay``: losses of first, replayed and last flits, time-out replay.
+       Murphi replay model.
+   * - SR-2
+     - With ``mc_cmd_ready`` low, a write's data could reach the memory
+       controller before its command, and its tag could be freed and reused.
+     - high
+     - A write line is offered on ``mc_wr`` only after its command has
+       transferred on ``mc_cmd``.
+     - ``order``: ``mc_cmd_ready`` held low while ``mc_wr_ready`` is high.
+   * - SR-3
+     - Uncorrectable memory errors were counted but the data left as good.
+     - medium
+     - ``H.error`` and ``R.error`` report uncorrectable data. An uncorrectable
+       table entry also sets ``STATUS.link_error``, because its host tag cannot
+       be trusted.
+     - ``ecc``: double-bit injection in each memory.
+   * - SR-4
+     - A core reset after ``reg_ack`` with ``reg_req`` still high made the core
+       perform the acknowledged request again with changed address and data.
+     - medium
+     - An acknowledged flag in the ``reg_clk`` domain, cleared only by the
+       register-port reset, holds the request low until ``reg_req`` falls.
+     - ``reset_core``: a request held across a core reset after its
+       acknowledgement.
+   * - SR-5
+     - After a stall filled both data buffers, steering opposite the last bank
+       read drained one bank in a long run and halved the transmit rate.
+     - medium
+     - With no read in progress, writes alternate banks line by line.
+     - ``workload``: a phase that starts from full read and write buffers.

@@ -1,0 +1,334 @@
+Knickpoint-TL design plan
+=========================
+
+Knickpoint-TL (``knickpoint_tl``) is the transaction layer of the host link of a
+DDR5 memory buffer on ASAP7. Flits of 512 bits arrive from the data link layer
+on the west edge. Their command headers become memory commands on the east
+edge, and their data slots become write lines. Read data from the east edge is
+packed with responses and credit returns into flits that leave on the west
+edge. A 576-bit bus of the neighbouring memory channel crosses the block from
+south to north through two flop stages. The block sustains one flit per cycle
+in each direction at 1.35 GHz.
+
+What the ports and registers do is specified in the interface specification.
+This plan gives the structure, the pipelines, the memories, the clocking, the
+floorplan and the budgets behind them.
+
+The block is one flat sign-off level. At about 80,000 cells it fits one level,
+and both flit buses and the crossing bus span the whole outline, so a partition
+edge would cut about 1,600 wires for no gain. Timing is therefore flat, and no
+hierarchical budget is needed.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+     - macros
+   * - flit unpacker
+     - ``tl_unpack``
+     - ``lrx`` port register and skid, sequence check and acknowledgement,
+       template decode, bank choice, header lanes, chunk steering
+     - none
+   * - command table
+     - ``tl_cmd_table``
+     - allocation by bank, SEC-DED (64,57), tag lookup, progress counters,
+       32-deep command queue, ``mc_cmd`` port, command credits, read-buffer
+       reservation
+     - 4 fakeregfile_128x64
+   * - write data buffer
+     - ``tl_wdb``
+     - line assembly, bank steering, SEC-DED (72,64) per chunk, drain to
+       ``mc_wr`` in command order after the command, write-line credits
+     - 4 fakeram7_64x256, 2 fakeregfile_64x64
+   * - read data buffer
+     - ``tl_rdb``
+     - ``mc_rd`` port, bank steering, SEC-DED per chunk, ready lines in arrival
+       order
+     - 4 fakeram7_64x256, 2 fakeregfile_64x64
+   * - response packer
+     - ``tl_pack``
+     - stream and response queues, host credits, template choice, slot mux,
+       ``ltx`` port register and skid
+     - none
+   * - replay buffer
+     - ``tl_replay`` (inside ``tl_pack``)
+     - sequence numbers, window, acknowledgements, replay sequencer, time-out,
+       replay limit
+     - 2 fakeram7_64x256
+   * - register port
+     - ``tl_regs``
+     - ``reg_clk`` handshake, synchronizers, registers in the ``clk`` domain
+     - none
+   * - pass-through
+     - ``tl_passthru``
+     - two 576-bit flop stages on ``clk``
+     - none
+
+Wrappers hold every macro and special cell: ``sram_64x256``,
+``regfile_128x64``, ``regfile_64x64``, ``clock_gate`` (ICG), ``sync_2ff`` and
+``reset_sync``. The signals between the units and their timing are given in
+the unit boundaries document.
+
+``HEADER_LANES`` sets how many command headers of a flit are taken in one
+cycle. The command table always has four banks, so the 18 macros stay the same
+at 2, 3 and 4 lanes. The cell counts that set it are in runs/.
+
+Memories
+--------
+
+The kit ships no model for fakeram7_64x256 and a fakeregfile model with other
+ports than its LEF and Liberty, so the project has its own models (macros/).
+Their timing is the Liberty's: 218 ps from the clock to read data (240 ps with
+the 10% derate for a typical-only view) and 50 ps of setup and hold on every
+input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - ports
+     - read
+     - write
+     - read of the word being written
+   * - fakeram7_64x256
+     - one port: ``ce_in``, ``we_in``, ``addr_in``, ``wd_in``, ``rd_out``
+     - ``rd_out`` takes the word at the edge where ``ce_in`` is high and
+       ``we_in`` low
+     - whole word at the edge, no mask; ``rd_out`` keeps its value
+     - not possible (one port)
+   * - fakeregfile_128x64, fakeregfile_64x64
+     - write port (``wclk``, ``wen_in``, ``waddr_in``, ``wdata_in``,
+       ``wmask_in``) and read port (``rclk``, ``ren_in``, ``raddr_in``,
+       ``rdata_out``)
+     - ``rdata_out`` takes the word at the ``rclk`` edge where ``ren_in`` is
+       high
+     - masked bits at the ``wclk`` edge
+     - undefined (the model returns X); the design never does it
+
+Both clocks of a register file are tied to ``clk``.
+
+Pipelines
+---------
+
+Cycles count port to port: a transfer on an input port in cycle 0 is captured
+at edge 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - receive path, flit in to command out
+     - transmit path, read data in to flit out
+   * - 1
+     - ``lrx`` port register and skid
+     - ``mc_rd`` port register; check bits encoded after it
+   * - 2
+     - sequence check, template decode, bank choice
+     - table read at the memory tag; line written to a read-buffer bank and
+       marked ready
+   * - 3
+     - headers take their banks' prefetched rows; the first enters the
+       ``mc_cmd`` output register (latency 3), the others the queue; chunks to
+       the write buffer
+     - table entry checked and corrected; buffer read of the oldest ready line,
+       issued from registered state
+   * - 4
+     - check bits encoded, table written; the second command leaves
+     - buffer data checked and corrected into the stream queue; template chosen
+   * - 5
+     - the third command leaves
+     - slot mux into the ``ltx`` output register (latency 5)
+   * - 6
+     - the fourth command leaves (latency 6)
+     - spare
+
+The memory controller answers a command no sooner than the cycle after it, so a
+lookup at edge 2 of a returning line never reads an entry before its write at
+edge 4 of the command. The RAM read, ECC check and slot mux cannot take more
+stages without breaking the transmit bound, so each is one stage.
+
+The transmit template choice is a one-cycle loop over ready state, credits and
+replay state, because the next flit's credits and sequence number depend on it.
+Its inputs are registered flags: stream words ready or arriving at the next
+edge (saturated at 9), the offset of the next data header in the stream (0 to
+8), responses ready (saturated at 7), response credits at least k for k from 1
+to 7, a read-line credit, replaying, window full, room for two more flits in
+the output skid, and room in the response queue. The loop holds no adder. The
+next value of every flag is computed ahead for each of the 16 templates and
+selected by the choice. The slot mux and the stream pointers come after the
+choice register.
+
+Command table
+-------------
+
+Each bank is one 128x64 register file. An entry holds the address (40 bits),
+length (2), host tag (9), opcode (1) and state in 57 bits with 7 check bits.
+The memory tag is the entry index {bank, row}. Each bank keeps a prefetched free
+row, so allocation takes it without a search. Progress counters (lines returned
+per entry) live in flops beside the table, so a bank's write port serves
+allocation alone. A bank's read port serves read-data lookups first and
+write-completion lookups second. Command issue never reads the table, because
+the 32-deep queue holds whole commands. The queue covers the credit round trip
+at one command per cycle.
+
+A read leaves the queue only once read-buffer lines for its whole length are
+reserved, so ``mc_rd_ready`` falls only in reset.
+
+Data buffers
+------------
+
+Each data buffer has 128 lines in two banks of 64. A bank is two 64x256 RAMs
+side by side for the 512 data bits and a 64x64 register file for the 64 check
+bits. A write goes to the bank that is not being read in that cycle when that
+bank has a free line. Otherwise it takes the other bank and the read waits one
+cycle, so writes never stall. With no read in that cycle, writes alternate
+banks line by line. After a stall has filled both banks, the drain then takes
+lines from both banks in turn, so returning lines always find the other bank
+free and the buffers keep the full rate of 7/9 lines per cycle.
+
+The write buffer assembles eight chunks into a line in flops before it writes
+the line, because the RAMs have no write mask. It drains lines in command order
+and offers a line only after its write's command has left on ``mc_cmd``.
+
+Replay buffer
+-------------
+
+The replay buffer holds the last 64 transmitted flits at index ``seq[5:0]``,
+the lower and upper 256 bits in one RAM each. A new flit is written in the
+cycle after it leaves the slot mux. Acknowledgements are cumulative, and the
+window is at most 64. A nak of sequence number N sends flits N to the newest
+again, unchanged and in order, so the order of a tag's lines and response
+holds. Flits already in the output stage drain first, and no new flit is chosen
+until the replay ends.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` drives everything but the register port's handshake side. ``reg_clk``
+has only the port registers, the acknowledge synchronizer and the handshake
+state. ``reg_req`` crosses to ``clk`` in a two-flop synchronizer, and the
+address, data and write are then sampled in the ``clk`` domain as a qualified
+crossing. The done level crosses back in a two-flop synchronizer, and
+``reg_rdata`` is loaded from the ``clk`` domain's read-data register as a
+qualified crossing.
+
+Each reset is asserted asynchronously and released through a ``reset_sync`` of
+two flops in its own domain. Every other control flop is reset synchronously
+from that output, because no ASAP7 scan flop has an asynchronous reset. Data
+registers that a valid qualifies need no reset, and the pass-through flops have
+none. The core reset also enters the ``reg_clk`` domain through its own
+``reset_sync``, so that ``reg_ack`` falls during a core reset.
+
+The minimum reset lengths of the interface specification follow from this:
+
+- ``rst_n``: 8 ``clk`` cycles cover the two synchronizer stages and a margin
+  for the synchronous reset of every pipeline stage. 4 ``reg_clk`` cycles let
+  the ``reg_clk`` side see the reset and the ``clk`` side's done level fall
+  through its two-flop synchronizer before the reset ends.
+- ``reg_rst_n``: 4 ``reg_clk`` cycles cover its synchronizer, and 8 ``clk``
+  cycles the request synchronizer in the ``clk`` domain.
+
+In ``shift`` mode ``test_mode`` and ``scan_en`` are high, the reset
+synchronizers pass their input straight through, and clock gates are held open
+by their test enable (``scan_en``). The SDC bounds every crossing by a
+``set_max_delay -ignore_clock_latency`` of one ``clk`` period with
+``set_false_path -hold``.
+
+Scan
+----
+
+Flops are swapped for mux-D scan flops after the floorplan and stitched by
+location after the first global placement, in 15 chains on ``clk`` and one on
+``reg_clk`` (``scan_in[15]``, ``scan_out[15]``). The pass-through flops are on
+chains. The reset synchronizer flops are not, and no chain ends on a
+synchronizer's first stage. ASAP7's scan flop has only an inverted output, so
+chains invert, and the scan shift simulation accounts for it.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle with the long edges north and south. With
+about 13,000 um2 of cells after scan, tree and repair and 17,620 um2 of macros
+at 62% utilization, the core is 49,400 um2, so about 272 um by 181 um. The
+final outline is set at RTL freeze from the placed cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - north row, against the north edge
+     - replay upper half at the west end, read buffer banks 0 and 1 east of it
+   * - south row, against the south edge
+     - replay lower half at the west end, write buffer banks 0 and 1 east of it
+   * - band between the rows, about 87 um
+     - west third: unpacker (south side) and packer with replay control (north
+       side); centre: command-table banks against the rows, ECC and
+       scoreboard; east third: command queue, write drain, read data input
+   * - crossing column, centre
+     - ``pt_in`` and ``pt_out`` pins at x of about 106 to 166 um on M5 and M7,
+       first flop stage at the band's south side, second at its north side
+
+Macros are unrotated or mirrored about the y axis, because their pins are on one
+vertical edge on M4. Each pin edge faces a channel of about 10 um, and its wires
+climb to M5 and M7, which are free over the macros. Link pins sit on the west
+edge within the band's height, ``ltx_*`` above ``lrx_*``. Memory-side pins sit
+on the east edge, ``mc_rd_*`` above ``mc_cmd_*`` above ``mc_wr_*``. ``reg_*``
+pins are on the north edge east of the crossing, and the clock, reset and test
+pins on the south edge west of it. The 576 crossing pins need about 1.3 M5
+tracks each, so the column is 60 um wide with pins on M5 and M7. The
+pass-through flops are placed by script under their pins and fixed, because the
+ECO must not move them.
+
+Clock tree and power
+--------------------
+
+One tree serves ``clk``, with clock gates in ``clock_gate`` wrappers on the wide
+pipeline registers. The macros' clock pins are taken about 40 ps ahead of the
+register leaves. The fakeram inputs need 50 ps of hold (55 ps with the 10%
+derate) at every corner, and the early macro clock covers most of it and gives
+the read paths the same time back. Port registers stay within 30 ps of the mean
+arrival.
+
+Signals use M1 to M7. The grid has M1 and M2 rails, straps on M8 and M9, and via
+stacks to the rails and the macros' M4 pins. The drop analysis feeds each rail
+from bump sites on a 50 um grid, VDD and VSS interleaved, each a 16 um pad on the
+M9 straps, and adds 3 mW for each 64x256 RAM and 1.5 mW for each register file.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 740.7
+   * - scan flop clock to output, LVT x1 at SS (SLVT 57)
+     - 73
+   * - scan flop setup, LVT (SLVT 20)
+     - 24
+   * - setup uncertainty
+     - 22
+   * - 5% OCV on the data path
+     - about 32
+   * - logic per register-to-register stage, LVT
+     - about 590
+   * - RAM read after derate
+     - 240
+   * - ECC check after a RAM read, into an SLVT flop
+     - about 370
+   * - flit input, pin to port register (300 ps input delay)
+     - about 390
+   * - flit output, flop to pin (300 ps output delay, 30 ps port skew)
+     - about 320
+
+The port budgets put port registers within about 40 um of their pins. The
+crossing's 370 ps budgets allow about 50 um at each end, which covers a macro
+row. The register port's 5 ns budgets are loose.
