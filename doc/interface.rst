@@ -705,6 +705,11 @@ writes. Counters saturate, and a write of any value to a counter clears it.
      - 0
      - bits 15:0 replays started by nak, 31:16 replays started by time-out
 
+When a register write and an internal update meet in one cycle, a write to
+``ECC_INJECT`` wins over the clearing of an applied bit, a link error wins over
+a write-one-to-clear of ``STATUS.link_error``, and a counter write clears the
+counter before that cycle's events are added.
+
 A single-bit injection flips bit 0 of the word written, and a double-bit
 injection bits 0 and 1, where bit 0 is the lowest data bit of the memory word
 (the first chunk of a line, or bit 0 of a table entry). A register write takes
@@ -751,7 +756,8 @@ A core reset (``rst_n`` alone):
   ``n`` equals ``pt_in`` in cycle ``n - 2``.
 
 A register port reset (``reg_rst_n`` alone) leaves the core running. ``reg_ack``
-is low while ``reg_rst_n`` is low and for 3 ``reg_clk`` cycles after it rises. A
+is low from the first ``reg_clk`` edge after ``reg_rst_n`` falls until
+``reg_rst_n`` has been high for 3 ``reg_clk`` cycles. A
 handshake in flight is abandoned: a write is either performed whole or not at
 all. The requester starts again with ``reg_req`` low.
 
