@@ -1,0 +1,26 @@
+module tl_regs_counter (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic        event_a,
+  input  logic        event_b,
+  output logic [15:0] count
+);
+
+  logic [15:0] base;
+  logic [16:0] sum;
+
+  // events of the clearing cycle are kept
+  assign base = clear ? 16'd0 : count;
+  assign sum = {1'b0, base} + 17'(event_a) + 17'(event_b);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      count <= 16'd0;
+    else if (sum[16])
+      count <= 16'hFFFF;
+    else
+      count <= sum[15:0];
+  end
+
+endmodule
