@@ -472,8 +472,10 @@ Credits
 
 Command credits and write-line credits are granted by the block to the host in
 the transmit header. The host sends a command only while it holds a command
-credit and a write line only while it holds a write-line credit, and uses one of
-each kind for each command and each line.
+credit, and uses one for each command. It sends a write command only while it
+also holds a write-line credit for each of the write's lines, and uses them with
+the command. At most ``WR_CREDITS`` lines of writes can therefore wait for their
+data.
 
 - Command credits: the block keeps ``O`` credits outstanding (returned and not
   yet used). It returns one more credit in a cycle when ``O`` plus the number of
@@ -482,9 +484,10 @@ each kind for each command and each line.
   per cycle. After ``rst_n`` it therefore returns ``CMD_CREDITS`` credits.
 - Write-line credits: the block keeps ``P`` write-line credits outstanding. It
   returns one more credit in a cycle when ``P`` plus the number of lines held in
-  the write buffer (complete or in assembly) is below ``WR_CREDITS``. At most one
-  credit is added per cycle. A line is held from its first chunk until it is
-  accepted on ``mc_wr``.
+  the write buffer (complete, in assembly or awaited) is below ``WR_CREDITS``. At
+  most one credit is added per cycle. A line is held from its write's command
+  until it is accepted on ``mc_wr``, so ``P`` plus the lines held is the number
+  of credits returned and not yet drained.
 
 Credits due are collected and sent in the next flit that the block starts.
 ``lrx_ready`` never depends on credits or on the memory side. It is low only

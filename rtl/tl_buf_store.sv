@@ -1,0 +1,168 @@
+module tl_buf_store (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         write_valid,
+  input  logic [511:0] write_data,
+  input  logic [1:0]   write_flip,
+
+  input  logic         read_request,
+  output logic         read_issue,
+
+  output logic         read_valid,
+  output logic [511:0] read_data,
+  output logic         read_corrected,
+  output logic         read_uncorrectable
+);
+
+  // Each bank is a circular buffer, because lines leave in the order in which
+  // they were written.
+  logic [1:0][6:0] count;
+  logic [1:0][5:0] write_row;
+  logic [1:0][5:0] read_row;
+  logic [1:0]      full;
+
+  // bank of every line in arrival order
+  logic [127:0] order;
+  logic [6:0]   order_write;
+  logic [6:0]   order_read;
+  logic [7:0]   order_count;
+  logic [7:0]   order_count_next;
+  logic         has_line;
+  logic         head_bank;
+  logic         last_write_bank;
+
+  logic read_candidate;
+  logic preferred_bank;
+  logic target_bank;
+  logic [6:0] order_next_read;
+
+  assign full[0] = count[0][6];
+  assign full[1] = count[1][6];
+
+  // bank steering
+  assign read_candidate = read_request & has_line;
+  assign preferred_bank = read_candidate ? ~head_bank : ~last_write_bank;
+  assign target_bank = full[preferred_bank] ? ~preferred_bank : preferred_bank;
+  assign read_issue = read_candidate & ~(write_valid & target_bank == head_bank);
+  assign order_next_read = order_read + 7'd1;
+  assign order_count_next = order_count + 8'(write_valid) - 8'(read_issue);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      write_row <= '0;
+      read_row <= '0;
+      order_write <= '0;
+      order_read <= '0;
+      order_count <= '0;
+      has_line <= 1'b0;
+      head_bank <= 1'b0;
+      last_write_bank <= 1'b1;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (write_valid && target_bank == 1'(b))
+          write_row[b] <= write_row[b] + 6'd1;
+        if (read_issue && head_bank == 1'(b))
+          read_row[b] <= read_row[b] + 6'd1;
+        count[b] <= count[b]
+                    + 7'(write_valid && target_bank == 1'(b))
+                    - 7'(read_issue && head_bank == 1'(b));
+      end
+
+      if (write_valid) begin
+        order_write <= order_write + 7'd1;
+        last_write_bank <= target_bank;
+      end
+      if (read_issue)
+        order_read <= order_next_read;
+      order_count <= order_count_next;
+      has_line <= order_count_next != 8'd0;
+
+      // keep the head's bank in a flop, off the steering path
+      if (!has_line || (read_issue && order_count == 8'd1))
+        head_bank <= target_bank;
+      else if (read_issue)
+        head_bank <= order[order_next_read];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid)
+      order[order_write] <= target_bank;
+  end
+
+  // check bits, then the injected flips on chunk 0
+  logic [63:0]  write_check;
+  logic [511:0] stored_data;
+
+  for (genvar c = 0; c < 8; c++) begin : g_encode
+    secded_72_64_enc u_enc (
+      .data  (write_data[64*c +: 64]),
+      .check (write_check[8*c +: 8])
+    );
+  end
+
+  assign stored_data = {write_data[511:2], write_data[1:0] ^ write_flip};
+
+  // banks
+  logic [1:0][511:0] bank_data;
+  logic [1:0][63:0]  bank_check;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    tl_buf_bank u_bank (
+      .clk         (clk),
+      .write       (write_valid && target_bank == 1'(b)),
+      .write_row   (write_row[b]),
+      .write_data  (stored_data),
+      .write_check (write_check),
+      .read        (read_issue && head_bank == 1'(b)),
+      .read_row    (read_row[b]),
+      .read_data   (bank_data[b]),
+      .read_check  (bank_check[b])
+    );
+  end
+
+  // read-out, checked in the cycle after the issue
+  logic read_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_valid <= 1'b0;
+    else
+      read_valid <= read_issue;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue)
+      read_bank <= head_bank;
+  end
+
+  logic [511:0] raw_data;
+  logic [63:0]  raw_check;
+  logic [7:0]   chunk_corrected;
+  logic [7:0]   chunk_uncorrectable;
+
+  assign raw_data = bank_data[read_bank];
+  assign raw_check = bank_check[read_bank];
+
+  for (genvar c = 0; c < 8; c++) begin : g_decode
+    secded_72_64_dec u_dec (
+      .data          (raw_data[64*c +: 64]),
+      .check         (raw_check[8*c +: 8]),
+      .data_out      (read_data[64*c +: 64]),
+      .corrected     (chunk_corrected[c]),
+      .uncorrectable (chunk_uncorrectable[c])
+    );
+  end
+
+  assign read_corrected = |chunk_corrected;
+  assign read_uncorrectable = |chunk_uncorrectable;
+
+  // the caller reserves space, so a write always finds a free line
+  always_ff @(posedge clk) begin
+    if (rst_n && write_valid)
+      assert (!full[target_bank]);
+  end
+
+endmodule
