@@ -17,7 +17,10 @@ cycle 0.
 Ports
 -----
 
-Every output is driven from a flop. Every input is registered before any logic.
+Every output is driven from a flop. Every input is registered before any logic,
+except the ready inputs (``ltx_ready``, ``mc_cmd_ready``, ``mc_wr_ready``). Each
+of those steers only its port's output register and two-entry skid, so it
+reaches a few flops and never a wide pipeline enable.
 
 .. list-table::
    :header-rows: 1

@@ -76,7 +76,7 @@ Write drain
        while ``rsp_room`` is low.
    * - ``rsp_room``
      - ``tl_pack`` to ``tl_cmd_table``
-     - registered: the response queue can take two more entries.
+     - registered: the response queue can take two more write responses, with room kept for the read responses already due.
    * - ``cmd_credit_return``
      - ``tl_cmd_table`` to ``tl_pack``
      - pulse: one command credit is due to the host.
