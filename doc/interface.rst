@@ -417,8 +417,9 @@ Ordering
   flit.
 - A write's R follows the memory controller's acceptance of its last line on
   ``mc_wr``.
-- R slots of different commands are in completion order. The host must not
-  rely on any other order between commands.
+- The order of R slots of different commands is free. Responses are matched to
+  commands by host tag, and a write's R may pass the R of a write that completed
+  a cycle earlier in another table bank.
 
 Sequence numbers and acknowledgement
 ------------------------------------
@@ -434,8 +435,8 @@ expected number ``E``:
   acknowledgement with ``ltx_ack_nak`` low and ``ltx_ack_seq = lrx_seq``.
 - ``lrx_seq - E`` (mod 256) from 1 to 127: a gap. The flit is dropped. If no
   nak is pending, the block sends a nak with ``ltx_ack_seq = E`` and marks a nak
-  pending. Further flits of the gap are dropped without another nak. The
-  pending mark clears when flit ``E`` arrives.
+  pending. Further flits of the gap are dropped and acknowledged as ``E - 1``
+  without another nak. The pending mark clears when flit ``E`` arrives.
 - ``lrx_seq - E`` (mod 256) from 128 to 255: a duplicate. The flit is dropped
   and the block acknowledges ``E - 1`` again.
 
@@ -582,8 +583,9 @@ error is counted as uncorrectable and handled as follows:
 - write-buffer chunk: the line is written to memory as read from the buffer, and
   the write's R has ``error`` set.
 - command-table entry: the host tag read from the entry cannot be trusted. The
-  block still sends the line or the R, with ``error`` set, and sets
-  ``STATUS.link_error``. The host must then reset the link.
+  block still sends a read's lines with ``H.error`` set, or a write's R with
+  ``error`` set, and sets ``STATUS.link_error``. A read's R may then be missing.
+  The host must reset the link.
 
 The replay buffer holds transmitted flits without check bits.
 
