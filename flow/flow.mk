@@ -1,0 +1,84 @@
+# fallbacks for a make without tools/tools.mk: the open tool takes the same scripts
+PNR ?= openroad
+PNR_FLAGS ?= -no_init -exit
+OPENROAD ?= QT_QPA_PLATFORM=offscreen openroad
+OPENROAD_FLAGS ?= -no_init -exit
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+SYNTH_NETLIST ?= $(BUILD)/syn/knickpoint_tl_synth.v
+FUNC_SDC ?= constraints/knickpoint_tl_func.sdc
+
+PNR_DIR := $(BUILD)/pnr
+PNR_LOGS := $(PNR_DIR)/logs
+PLACED_ODB := $(PNR_DIR)/placed.odb
+PLACED_DEF := $(PNR_DIR)/placed.def
+PLACED_PICTURE := runs/placed.png
+PNR_SETTINGS := flow/settings.tcl
+
+export FLOW_HOME
+export RESULTS_DIR := $(PNR_DIR)
+export REPORTS_DIR := $(PNR_DIR)/reports
+export SYNTH_NETLIST_FILES := $(SYNTH_NETLIST)
+export SDC_FILE := $(FUNC_SDC)
+
+.PHONY: place place-picture check-floorplan pnr-clean
+
+place: $(PLACED_DEF)
+
+# each stage keeps a digest of its inputs (its script, the settings, the checkpoint before it and
+# the tool's command), rewritten only when its content changes, so that a stage is redone only
+# when an input's content changed, whatever the files' dates
+define pnr_stage
+$(PNR_DIR)/$(1).inputs: $(3) FORCE | $(PNR_LOGS)
+	@{ echo '$$(PNR) $$(PNR_FLAGS)'; sha256sum flow/$(1).tcl $(PNR_SETTINGS) $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(PNR_DIR)/$(4): $(PNR_DIR)/$(1).inputs
+	@echo "layout stage $(1)"
+	@start=$$$$(date +%s); \
+	$$(PNR) $$(PNR_FLAGS) flow/$(1).tcl > $(PNR_LOGS)/$(1).log 2>&1 || { tail -20 $(PNR_LOGS)/$(1).log; exit 1; }; \
+	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" > $(PNR_LOGS)/$(1).time
+	@test -s $$@
+	@touch $$@
+endef
+
+$(eval $(call pnr_stage,floorplan,$(SYNTH_NETLIST) $(FUNC_SDC),$(SYNTH_NETLIST),floorplan.odb))
+$(eval $(call pnr_stage,pdn,$(PNR_DIR)/floorplan.odb,$(PNR_DIR)/floorplan.odb,pdn.odb))
+$(eval $(call pnr_stage,scan_swap,$(PNR_DIR)/pdn.odb,$(PNR_DIR)/pdn.odb,scan_swap.odb))
+$(eval $(call pnr_stage,place,$(PNR_DIR)/scan_swap.odb $(FUNC_SDC),$(PNR_DIR)/scan_swap.odb,place.odb))
+$(eval $(call pnr_stage,scan_stitch,$(PNR_DIR)/place.odb $(FUNC_SDC),$(PNR_DIR)/place.odb,scan_stitch.odb))
+$(eval $(call pnr_stage,place_repair,$(PNR_DIR)/scan_stitch.odb $(FUNC_SDC),$(PNR_DIR)/scan_stitch.odb,placed.odb))
+
+# the DEF is written with the last checkpoint
+$(PLACED_DEF): $(PLACED_ODB)
+	@test -s $@
+
+$(PNR_LOGS):
+	mkdir -p $@ $(PNR_DIR)/reports
+
+FORCE:
+
+place-picture: $(PLACED_PICTURE)
+
+$(PLACED_PICTURE): flow/picture.tcl $(PLACED_DEF)
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(abspath $@) \
+	  $(OPENROAD) $(OPENROAD_FLAGS) flow/picture.tcl > $(PNR_LOGS)/picture.log 2>&1 || { tail -20 $(PNR_LOGS)/picture.log; exit 1; }
+	@test -s $@
+
+# the placed design must pass, and the same design with the faults of the case must fail with
+# misses (status 1), not stop unread (status 2)
+FLOORPLAN_FAULTS := tests/cases/floorplan_faults.tcl
+
+check-floorplan: $(PLACED_DEF)
+	CHECK_DEF=$(PLACED_DEF) $(OPENROAD) $(OPENROAD_FLAGS) scripts/check_floorplan.tcl \
+	  > $(PNR_LOGS)/check_floorplan.log 2>&1 || { grep -E '^(miss|error)' $(PNR_LOGS)/check_floorplan.log; exit 1; }
+	@tail -1 $(PNR_LOGS)/check_floorplan.log
+	@status=0; CHECK_DEF=$(PLACED_DEF) CHECK_EDITS=$(FLOORPLAN_FAULTS) $(OPENROAD) $(OPENROAD_FLAGS) \
+	  scripts/check_floorplan.tcl > $(PNR_LOGS)/check_floorplan_faults.log 2>&1 || status=$$?; \
+	grep -E '^(miss|error)' $(PNR_LOGS)/check_floorplan_faults.log | head -20; \
+	if [ $$status -ne 1 ]; then echo "check-floorplan: the faulty case gave status $$status, not 1"; exit 1; fi
+	@echo "check-floorplan: the placed design passes and the faulty case fails"
+
+pnr-clean:
+	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.inputs $(PNR_LOGS)

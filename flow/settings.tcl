@@ -1,0 +1,130 @@
+set top knickpoint_tl
+set thread_count 4
+
+# locations
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+set netlist $::env(SYNTH_NETLIST_FILES)
+set sdc_file $::env(SDC_FILE)
+
+# platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_masters {fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                 SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# routing layers
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set top_signal_layer M7
+
+# floorplan: outline
+# the core is sized from this cell area (after scan, clock tree and repair), the macros of the
+# netlist and the utilization
+set cell_area 13000.0
+set utilization 0.62
+set aspect_ratio 1.5
+set core_margin 1.08
+
+# floorplan: macros
+# each row lists {master instance orientation} from west to east, and a pattern's macros go in name
+# order. the halves of the two banks stand in pairs with their pins face to face, so that both
+# banks' wires of a bit leave the row at the mouth of one channel.
+set north_row {
+  {fakeram7_64x256    *u_replay*upper*      MY}
+  {fakeram7_64x256    *u_rdb*bank?0?*high*  MY}
+  {fakeram7_64x256    *u_rdb*bank?1?*high*  R0}
+  {fakeram7_64x256    *u_rdb*bank?0?*low*   MY}
+  {fakeram7_64x256    *u_rdb*bank?1?*low*   R0}
+  {fakeregfile_64x64  *u_rdb*bank?0?*       MY}
+  {fakeregfile_64x64  *u_rdb*bank?1?*       R0}
+}
+set south_row {
+  {fakeram7_64x256    *u_replay*lower*      MY}
+  {fakeram7_64x256    *u_wdb*bank?0?*high*  MY}
+  {fakeram7_64x256    *u_wdb*bank?1?*high*  R0}
+  {fakeram7_64x256    *u_wdb*bank?0?*low*   MY}
+  {fakeram7_64x256    *u_wdb*bank?1?*low*   R0}
+  {fakeregfile_64x64  *u_wdb*bank?0?*       MY}
+  {fakeregfile_64x64  *u_wdb*bank?1?*       R0}
+}
+set table_banks {fakeregfile_128x64 *u_cmd_table*}
+set pin_channel 10.0
+set macro_y_step 0.048
+set macro_halo {1.08 0.54}
+
+# floorplan: crossing column, from the die's west edge
+set column {106.0 166.0}
+set passthru_pattern *u_passthru*
+set passthru_bits 576
+
+# floorplan: pins by interface and edge
+set pin_layers_vertical {M5 M7}
+set pin_layers_horizontal {M4 M6}
+set west_upper {ltx_*}
+set west_lower {lrx_*}
+set east_pins {{mc_rd_*} {mc_cmd_*} {mc_wr_*}}
+set north_pins {reg_*}
+set south_pins {clk rst_n scan_en test_mode scan_in* scan_out*}
+set edge_clearance 4.0
+
+# floorplan: taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+# VDD and VSS straps alternate on M9 at half the pitch. a pitch of 6.4 um puts a strap of each net
+# over every macro (the register files are 8.36 um wide) and under every 16 um bump pad. M8 has a
+# narrow strap along the middle of every row, the nets alternating row by row. at 0.4 ohm a square
+# on M8 and M9 the mesh is 1.6 ohm a square along y and 2.7 along x, which at 2 W/mm2 and each
+# rail's bumps 50 um apart drops about 2 mV. the rails, fed every 6.4 um, add well under 1 mV.
+# the limit is 21 mV (3% of 0.7 V).
+set rail_width 0.018
+set m8_width 0.08
+set m9_width 1.6
+set m9_pitch 6.4
+set m9_offset 1.0
+set rail_via_columns 2
+set macro_via_columns 2
+# via cuts at 0.114 um: the deck wants at least 0.078 on V6 and 0.114 on V8
+set m8_m9_cut_pitch 0.114
+set stack_cut_pitch 0.114
+
+# scan
+set scan_chains_core 15
+set scan_chain_register 15
+set scan_flop_map {
+  DFFHQNx1_ASAP7_75t_* SDFHx1_ASAP7_75t_
+  DFFHQNx2_ASAP7_75t_* SDFHx2_ASAP7_75t_
+  DFFHQNx3_ASAP7_75t_* SDFHx3_ASAP7_75t_
+}
+set reset_sync_pattern {*u_core_reset.* *u_port_reset.* *u_port_core_reset.*}
+set sync_first_stage_pattern *_sync.stage1*
+set scan_buffer BUFx4_ASAP7_75t_L
+set scan_fanout 24
+
+# placement
+set place_density 0.68
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* DFF*}
+set utilization_limit 0.72
