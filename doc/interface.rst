@@ -629,8 +629,8 @@ writes. Counters saturate, and a write of any value to a counter clears it.
      - 15:0
      - RW
      - 0xFFFF
-     - receive templates accepted; a flit with a disabled template is dropped,
-       acknowledged and counted in ``RX_ERRORS``
+     - receive templates accepted; a flit in sequence with a disabled template
+       is acknowledged, dropped and counted in ``RX_ERRORS``
    * - 0x02
      - ``TX_TEMPLATE_EN``
      - 15:0
