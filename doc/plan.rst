@@ -191,6 +191,11 @@ banks line by line. After a stall has filled both banks, the drain then takes
 lines from both banks in turn, so returning lines always find the other bank
 free and the buffers keep the full rate of 7/9 lines per cycle.
 
+The check bits of a line reach the register file one edge after its data reach
+the RAMs, from a register, because the encoder's output cannot also cross to the
+register file's pins in the same stage. A read of that row at the same edge takes
+the check bits from the register instead.
+
 The write buffer assembles eight chunks into a line in flops before it writes
 the line, because the RAMs have no write mask. It drains lines in command order
 and offers a line only after its write's command has left on ``mc_cmd``.

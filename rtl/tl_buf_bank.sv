@@ -3,7 +3,9 @@ module tl_buf_bank (
   input  logic         write,
   input  logic [5:0]   write_row,
   input  logic [511:0] write_data,
-  input  logic [63:0]  write_check,
+  input  logic         check_write,
+  input  logic [5:0]   check_row,
+  input  logic [63:0]  check_data,
   input  logic         read,
   input  logic [5:0]   read_row,
   output logic [511:0] read_data,
@@ -34,9 +36,9 @@ module tl_buf_bank (
 
   regfile_64x64 u_check (
     .clk   (clk),
-    .wen   (write),
-    .waddr (write_row),
-    .wdata (write_check),
+    .wen   (check_write),
+    .waddr (check_row),
+    .wdata (check_data),
     .ren   (read),
     .raddr (read_row),
     .rdata (read_check)

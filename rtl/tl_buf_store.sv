@@ -1,6 +1,7 @@
 module tl_buf_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         write_valid,
   input  logic [511:0] write_data,
@@ -35,6 +36,7 @@ module tl_buf_store (
   logic read_candidate;
   logic preferred_bank;
   logic target_bank;
+  logic other_full;
   logic [6:0] order_next_read;
 
   assign full[0] = count[0][6];
@@ -44,7 +46,12 @@ module tl_buf_store (
   assign read_candidate = read_request & has_line;
   assign preferred_bank = read_candidate ? ~head_bank : ~last_write_bank;
   assign target_bank = full[preferred_bank] ? ~preferred_bank : preferred_bank;
-  assign read_issue = read_candidate & ~(write_valid & target_bank == head_bank);
+
+  // A read steers the write to the other bank, so the write meets the read
+  // only when that bank is full. Taken from flops, this keeps the steering
+  // and its 128-entry order fanout off the drain path.
+  assign other_full = head_bank ? full[0] : full[1];
+  assign read_issue = read_candidate & ~(write_valid & other_full);
   assign order_next_read = order_read + 7'd1;
   assign order_count_next = order_count + 8'(write_valid) - 8'(read_issue);
 
@@ -105,6 +112,35 @@ module tl_buf_store (
 
   assign stored_data = {write_data[511:2], write_data[1:0] ^ write_flip};
 
+  // The check bits are registered and reach the register file one edge after
+  // their data reach the RAMs, so that the encoder does not end at the macro
+  // pins.
+  logic        check_write;
+  logic        check_bank;
+  logic [5:0]  check_row;
+  logic [63:0] check_pending;
+  logic        check_gclk;
+
+  clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (write_valid),
+    .test_enable (scan_en),
+    .gclk        (check_gclk)
+  );
+
+  always_ff @(posedge check_gclk) begin
+    check_bank <= target_bank;
+    check_row <= write_row[target_bank];
+    check_pending <= write_check;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      check_write <= 1'b0;
+    else
+      check_write <= write_valid;
+  end
+
   // banks
   logic [1:0][511:0] bank_data;
   logic [1:0][63:0]  bank_check;
@@ -115,7 +151,9 @@ module tl_buf_store (
       .write       (write_valid && target_bank == 1'(b)),
       .write_row   (write_row[b]),
       .write_data  (stored_data),
-      .write_check (write_check),
+      .check_write (check_write && check_bank == 1'(b)),
+      .check_row   (check_row),
+      .check_data  (check_pending),
       .read        (read_issue && head_bank == 1'(b)),
       .read_row    (read_row[b]),
       .read_data   (bank_data[b]),
@@ -123,9 +161,31 @@ module tl_buf_store (
     );
   end
 
-  // read-out, checked in the cycle after the issue
-  logic read_bank;
+  // A line read at the edge where its check bits are written would read an
+  // undefined register file word, so those check bits are taken from a copy.
+  logic        check_bypass;
+  logic [63:0] bypass_check;
+  logic        bypass_gclk;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      check_bypass <= 1'b0;
+    else
+      check_bypass <= read_issue & check_write & check_bank == head_bank
+                      & check_row == read_row[head_bank];
+  end
+
+  clock_gate u_bypass_gate (
+    .clk         (clk),
+    .enable      (check_write),
+    .test_enable (scan_en),
+    .gclk        (bypass_gclk)
+  );
+
+  always_ff @(posedge bypass_gclk)
+    bypass_check <= check_pending;
+
+  // read-out, checked in the cycle after the issue
   always_ff @(posedge clk) begin
     if (!rst_n)
       read_valid <= 1'b0;
@@ -133,20 +193,31 @@ module tl_buf_store (
       read_valid <= read_issue;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_issue)
-      read_bank <= head_bank;
-  end
+  // The bank select is loaded at every edge and used only with read_valid.
+  // One copy per chunk keeps each select net to 72 mux loads, so that its
+  // buffering stays inside the RAM read.
+  logic [7:0] read_bank;
+
+  always_ff @(posedge clk)
+    read_bank <= {8{head_bank}};
 
   logic [511:0] raw_data;
   logic [63:0]  raw_check;
   logic [7:0]   chunk_corrected;
   logic [7:0]   chunk_uncorrectable;
 
-  assign raw_data = bank_data[read_bank];
-  assign raw_check = bank_check[read_bank];
-
   for (genvar c = 0; c < 8; c++) begin : g_decode
+    assign raw_data[64*c +: 64] = read_bank[c] ? bank_data[1][64*c +: 64] : bank_data[0][64*c +: 64];
+
+    always_comb begin
+      if (check_bypass)
+        raw_check[8*c +: 8] = bypass_check[8*c +: 8];
+      else if (read_bank[c])
+        raw_check[8*c +: 8] = bank_check[1][8*c +: 8];
+      else
+        raw_check[8*c +: 8] = bank_check[0][8*c +: 8];
+    end
+
     secded_72_64_dec u_dec (
       .data          (raw_data[64*c +: 64]),
       .check         (raw_check[8*c +: 8]),

@@ -105,7 +105,8 @@ module tl_buf_write_list #(
   assign fetched = bank_fetch[fetch_pointer[1:0]];
   assign fetch_available = write_pointer != fetch_pointer;
   assign remaining = head_count - 2'(pop);
-  assign fetch = fetch_available & (remaining != 2'd2);
+  // head_count never exceeds two, so only a held pair of heads blocks a fetch
+  assign fetch = fetch_available & (head_count != 2'd2 | pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

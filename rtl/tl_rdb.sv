@@ -81,6 +81,7 @@ module tl_rdb (
   tl_buf_store u_store (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .write_valid        (port_valid),
     .write_data         (port_data),
     .write_flip         (flip),

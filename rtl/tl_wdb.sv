@@ -195,6 +195,7 @@ module tl_wdb #(
   tl_buf_store u_store (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .write_valid        (write_line_valid),
     .write_data         (write_line),
     .write_flip         (flip),
@@ -208,12 +209,19 @@ module tl_wdb #(
 
   assign in_flight = read_valid;
 
+  // the late pop only picks between two sums formed ahead
+  logic [9:0] issued_added;
+  logic [9:0] issued_popped;
+
+  assign issued_added = issued + 10'(wr_cmd_issued);
+  assign issued_popped = issued_added - 10'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issued <= '0;
       line_in_write <= '0;
     end else begin
-      issued <= issued + 10'(wr_cmd_issued) - 10'(head_pop);
+      issued <= head_pop ? issued_popped : issued_added;
       if (read_issue)
         line_in_write <= last_line ? 2'd0 : line_in_write + 2'd1;
     end
