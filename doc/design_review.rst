@@ -40,8 +40,13 @@ names are the testbench runs (``+test=NAME``) and the flow's records in runs/.
      - high
      - Headers go to banks with a free entry in a round robin, and a flit takes
        extra cycles when fewer banks are free than it has headers.
-     - ``banks``: more than 384 outstanding one-header commands, all 512 tags
-       used. Two-lane runs of the same test (``make test-lanes2``).
+     - ``banks``: one-header commands held outstanding by a slow memory
+       controller, more than 256 at once, so in more than two banks, with every
+       bank in use. Two-lane runs of the same test (``make bench-lanes2``).
+       The review asked for more than 384 outstanding and all 512 entries used.
+       This design frees an entry when the memory controller is done with it, so
+       the buffers bound the entries in use to about 290 and that case cannot
+       arise.
    * - DR-4
      - A four-header flit on an idle block issued its commands in cycles 5 to 8,
        over the bound of 6.

@@ -402,6 +402,12 @@ A flit is started when some template with a non-empty slot fits, or when
 command or write-line credits wait to be returned. Stream slots are never left
 empty inside a template, so a flit ends early rather than carry a gap.
 
+The block queues at most 16 responses. While 13 or more of them wait, it
+chooses no template whose stream slots carry the last chunk of a read's last
+line, and write completions wait, so read data and write responses stop until
+the host returns response credits. A host that withholds response credits
+therefore stops the transmit stream, and never deadlocks it.
+
 Each data header uses one read-line credit and each R slot one response credit.
 The block starts with no credits of either kind and adds what each accepted
 receive header returns.
@@ -528,7 +534,11 @@ host tag:
 Commands leave in the order of their C slots. A memory tag is in use from its
 command until the memory controller has returned the read's last line, or has
 accepted the write's last line, and is never given to two outstanding commands
-in that time.
+in that time. The entries in use at once are therefore bounded by the buffers:
+reads hold at most 128 reserved read-buffer lines, writes at most ``WR_CREDITS``
+lines, and at most 32 commands wait in the queue, about 290 entries in all.
+Which free entry a command takes is free, except that headers of one flit go to
+different banks in a round robin over the banks with a free entry.
 
 Write channel
 ~~~~~~~~~~~~~
