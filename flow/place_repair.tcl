@@ -17,6 +17,10 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 repair_design
 
+# setup repair on placement parasitics; hold waits for the clock tree
+estimate_parasitics -placement
+repair_timing -setup
+
 detailed_placement
 improve_placement
 optimize_mirroring
@@ -36,3 +40,4 @@ report_design_area
 
 write_db $results_dir/placed.odb
 write_def $results_dir/placed.def
+write_verilog $results_dir/placed.v
