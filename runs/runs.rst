@@ -20,7 +20,7 @@ placed design area including the 17,621 um2 of macros.
      - area (um2)
      - record
    * - place-1
-     - bf9a7c1 and the buffers before b99de6f
+     - working tree before 1b867f9, with the receive units not yet committed
      - placement
      - -241.2
      - not kept
@@ -30,7 +30,7 @@ placed design area including the 17,621 um2 of macros.
      - 32,028
      - placement_first.rst
    * - place-2
-     - the same, later synthesis
+     - working tree before 1b867f9, a later synthesis
      - placement, and a trial global route
      - -115.1
      - -51.8
