@@ -157,8 +157,11 @@ replay state, because the next flit's credits and sequence number depend on it.
 Its inputs are registered flags: stream words ready or arriving at the next
 edge (saturated at 9), the offset of the next data header in the stream (0 to
 8), responses ready (saturated at 7), response credits at least k for k from 1
-to 7, a read-line credit, replaying, window full, room for two more flits in
-the output skid, and room in the response queue. The loop holds no adder. The
+to 7, a read-line credit, replaying, window full, room in the output skid, and
+room in the response queue. The skid must have room for two more flits when a
+flit was chosen or replayed in the cycle before, and for one otherwise. A replay
+ends with its last read, so a new flit can follow the last replayed one in the
+next cycle. The loop holds no adder. The
 next value of every flag is computed ahead for each of the 16 templates and
 selected by the choice. The slot mux and the stream pointers come after the
 choice register.

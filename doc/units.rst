@@ -116,8 +116,8 @@ Read path
        uncorrectable table entry.
    * - ``stream_room``
      - ``tl_pack`` to ``tl_rdb``
-     - registered: the stream queue can take every line issued so far plus two
-       more.
+     - registered: the stream queue can take every line issued so far plus one
+       more, so ``tl_rdb`` may issue a line in any cycle in which it is high.
 
 Registers
 ---------

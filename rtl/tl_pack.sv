@@ -61,8 +61,10 @@ module tl_pack (
   logic                 rsp_room_next;
   logic                 skid_room;
   logic                 skid_room_next;
+  logic                 skid_room_one_next;
   logic                 credits_due_next;
   logic                 replay_busy_next;
+  logic                 replay_read;
   logic                 window_room_idle;
   logic                 window_room_pick;
   logic [7:0]           flit_seq;
@@ -86,7 +88,9 @@ module tl_pack (
     .host_line_credits   (host_line_credits),
     .credits_due_next    (credits_due_next),
     .skid_room_next      (skid_room_next),
+    .skid_room_one_next  (skid_room_one_next),
     .replay_busy_next    (replay_busy_next),
+    .replay_read         (replay_read),
     .window_room_idle    (window_room_idle),
     .window_room_pick    (window_room_pick),
     .chosen_valid        (chosen_valid),
@@ -188,19 +192,20 @@ module tl_pack (
   assign in_seq = replay_valid ? replay_seq : flit_seq;
 
   tl_tx_port u_port (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .in_valid       (in_valid),
-    .in_flit        (in_flit),
-    .in_seq         (in_seq),
-    .ltx_valid      (ltx_valid),
-    .ltx_ready      (ltx_ready),
-    .ltx_flit       (ltx_flit),
-    .ltx_seq        (ltx_seq),
-    .skid_room      (skid_room),
-    .skid_room_next (skid_room_next),
-    .last_flit      (last_flit)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .in_valid           (in_valid),
+    .in_flit            (in_flit),
+    .in_seq             (in_seq),
+    .ltx_valid          (ltx_valid),
+    .ltx_ready          (ltx_ready),
+    .ltx_flit           (ltx_flit),
+    .ltx_seq            (ltx_seq),
+    .skid_room          (skid_room),
+    .skid_room_next     (skid_room_next),
+    .skid_room_one_next (skid_room_one_next),
+    .last_flit          (last_flit)
   );
 
   tl_replay u_replay (
@@ -219,6 +224,7 @@ module tl_pack (
     .window_room_idle   (window_room_idle),
     .window_room_pick   (window_room_pick),
     .replay_busy_next   (replay_busy_next),
+    .replay_read        (replay_read),
     .replay_valid       (replay_valid),
     .replay_flit        (replay_flit),
     .replay_seq         (replay_seq),

@@ -18,6 +18,7 @@ module tl_replay (
   output logic         window_room_idle,
   output logic         window_room_pick,
   output logic         replay_busy_next,
+  output logic         replay_read,
 
   output logic         replay_valid,
   output logic [511:0] replay_flit,
@@ -84,7 +85,11 @@ module tl_replay (
   logic       replay_done;
 
   assign read_enable = replaying && skid_room && !write_pending && replay_next != next_seq;
-  assign replay_done = replaying && replay_next == next_seq && !flit_valid;
+  assign replay_read = read_enable;
+
+  // the replay ends with its last read, so that a new flit can follow the last replayed one without a gap
+  assign replay_done = replaying && !flit_valid
+                       && (read_enable ? replay_next + 8'd1 == next_seq : replay_next == next_seq);
   assign replay_busy_next = start || (replaying && !replay_done);
 
   always_ff @(posedge clk) begin

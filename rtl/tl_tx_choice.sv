@@ -20,7 +20,9 @@ module tl_tx_choice #(
 
   input  logic                 credits_due_next,
   input  logic                 skid_room_next,
+  input  logic                 skid_room_one_next,
   input  logic                 replay_busy_next,
+  input  logic                 replay_read,
   input  logic                 window_room_idle,
   input  logic                 window_room_pick,
 
@@ -245,7 +247,9 @@ module tl_tx_choice #(
     end else begin
       stream_fit <= stream_fit_d;
       rsp_fit <= rsp_fit_d;
-      open <= skid_room_next && !replay_busy_next && (pick_valid ? window_room_pick : window_room_idle);
+      open <= !replay_busy_next
+              && (pick_valid || replay_read ? skid_room_next : skid_room_one_next)
+              && (pick_valid ? window_room_pick : window_room_idle);
       credits_wait <= credits_due_next && !pick_valid;
       stream_words <= stream_words_d;
       head_pos <= head_pos_d;

@@ -14,6 +14,7 @@ module tl_tx_port (
 
   output logic         skid_room,
   output logic         skid_room_next,
+  output logic         skid_room_one_next,
   output logic [511:0] last_flit
 );
 
@@ -44,8 +45,9 @@ module tl_tx_port (
   assign valid_d = out_free ? (from_skid || in_valid) : 1'b1;
   assign count_d = skid_count + 2'(push) - 2'(pop);
 
-  // two more flits can arrive before a stop reaches the choice
+  // two more flits can arrive before a stop reaches the choice, or one when no flit is on its way
   assign skid_room_next = 2'(valid_d) + count_d <= 2'd1;
+  assign skid_room_one_next = 2'(valid_d) + count_d <= 2'd2;
 
   logic out_clk;
 

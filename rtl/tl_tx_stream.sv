@@ -179,7 +179,8 @@ module tl_tx_stream #(
         end
       end
       allocated <= allocated_d;
-      stream_room <= 32'(allocated_d) + 2 <= LINES;
+      // the flag is registered from allocated_d, so only the read buffer's issue in the next cycle is unseen
+      stream_room <= 32'(allocated_d) + 1 <= LINES;
     end
   end
 
@@ -236,6 +237,8 @@ module tl_tx_stream #(
   always_ff @(posedge clk) begin
     if (rst_n && head_done)
       assert (entry_filled[head_line]);
+    if (rst_n)
+      assert (32'(allocated) <= LINES);
   end
 
 endmodule
