@@ -131,5 +131,6 @@ names are the testbench runs (``+test=NAME``) and the flow's records in runs/.
      - After a stall filled both data buffers, steering opposite the last bank
        read drained one bank in a long run and halved the transmit rate.
      - medium
-     - With no read in progress, writes alternate banks line by line.
+     - Lines alternate banks in arrival order, and a read that meets a write
+       in its bank waits one cycle.
      - ``workload``: a phase that starts from full read and write buffers.

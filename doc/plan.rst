@@ -187,12 +187,15 @@ Data buffers
 
 Each data buffer has 128 lines in two banks of 64. A bank is two 64x256 RAMs
 side by side for the 512 data bits and a 64x64 register file for the 64 check
-bits. A write goes to the bank that is not being read in that cycle when that
-bank has a free line. Otherwise it takes the other bank and the read waits one
-cycle, so writes never stall. With no read in that cycle, writes alternate
-banks line by line. After a stall has filled both banks, the drain then takes
-lines from both banks in turn, so returning lines always find the other bank
-free and the buffers keep the full rate of 7/9 lines per cycle.
+bits. Lines alternate banks in arrival order, and each bank is a circular
+buffer, because lines leave in the order in which they arrived. A bank therefore
+never holds more than 64 of the 128 lines. When a write and a read meet in one
+bank, the write goes ahead and the read waits one cycle, so writes never stall.
+The next write goes to the other bank, so the two are then out of phase, and the
+buffers keep the full rate of 7/9 lines per cycle even after a stall has filled
+them. Steering each write away from the bank being read, with the other bank as
+a fallback, was tried first: after a stall filled both banks it made reads wait
+for as long as writes kept arriving, and the stream ran dry.
 
 The check bits of a line reach the register file one edge after its data reach
 the RAMs, from a register, because the encoder's output cannot also cross to the

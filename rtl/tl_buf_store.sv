@@ -16,43 +16,28 @@ module tl_buf_store (
   output logic         read_uncorrectable
 );
 
-  // Each bank is a circular buffer, because lines leave in the order in which
-  // they were written.
+  // Lines alternate banks in arrival order, and each bank is a circular buffer,
+  // because lines leave in the order in which they were written. A read and a
+  // write that meet in one bank cost the read one cycle, after which the two
+  // are out of phase.
   logic [1:0][6:0] count;
   logic [1:0][5:0] write_row;
   logic [1:0][5:0] read_row;
-  logic [1:0]      full;
 
-  // bank of every line in arrival order
-  logic [127:0] order;
-  logic [6:0]   order_write;
-  logic [6:0]   order_read;
-  logic [7:0]   order_count;
-  logic [7:0]   order_count_next;
-  logic         has_line;
-  logic         head_bank;
-  logic         last_write_bank;
+  logic [6:0] order_write;
+  logic [6:0] order_read;
+  logic [7:0] order_count;
+  logic [7:0] order_count_next;
+  logic       has_line;
+  logic       head_bank;
+  logic       target_bank;
+  logic       read_candidate;
 
-  logic read_candidate;
-  logic preferred_bank;
-  logic target_bank;
-  logic other_full;
-  logic [6:0] order_next_read;
+  assign target_bank = order_write[0];
+  assign head_bank = order_read[0];
 
-  assign full[0] = count[0][6];
-  assign full[1] = count[1][6];
-
-  // bank steering
   assign read_candidate = read_request & has_line;
-  assign preferred_bank = read_candidate ? ~head_bank : ~last_write_bank;
-  assign target_bank = full[preferred_bank] ? ~preferred_bank : preferred_bank;
-
-  // A read steers the write to the other bank, so the write meets the read
-  // only when that bank is full. Taken from flops, this keeps the steering
-  // and its 128-entry order fanout off the drain path.
-  assign other_full = head_bank ? full[0] : full[1];
-  assign read_issue = read_candidate & ~(write_valid & other_full);
-  assign order_next_read = order_read + 7'd1;
+  assign read_issue = read_candidate & ~(write_valid & target_bank == head_bank);
   assign order_count_next = order_count + 8'(write_valid) - 8'(read_issue);
 
   always_ff @(posedge clk) begin
@@ -64,8 +49,6 @@ module tl_buf_store (
       order_read <= '0;
       order_count <= '0;
       has_line <= 1'b0;
-      head_bank <= 1'b0;
-      last_write_bank <= 1'b1;
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (write_valid && target_bank == 1'(b))
@@ -77,26 +60,13 @@ module tl_buf_store (
                     - 7'(read_issue && head_bank == 1'(b));
       end
 
-      if (write_valid) begin
+      if (write_valid)
         order_write <= order_write + 7'd1;
-        last_write_bank <= target_bank;
-      end
       if (read_issue)
-        order_read <= order_next_read;
+        order_read <= order_read + 7'd1;
       order_count <= order_count_next;
       has_line <= order_count_next != 8'd0;
-
-      // keep the head's bank in a flop, off the steering path
-      if (!has_line || (read_issue && order_count == 8'd1))
-        head_bank <= target_bank;
-      else if (read_issue)
-        head_bank <= order[order_next_read];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_valid)
-      order[order_write] <= target_bank;
   end
 
   // check bits, then the injected flips on chunk 0
@@ -233,7 +203,7 @@ module tl_buf_store (
   // the caller reserves space, so a write always finds a free line
   always_ff @(posedge clk) begin
     if (rst_n && write_valid)
-      assert (!full[target_bank]);
+      assert (!count[target_bank][6]);
   end
 
 endmodule
