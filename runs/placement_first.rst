@@ -59,6 +59,23 @@ repair. It meets setup at SS with 25.1 ps to spare and no failing endpoint.
      - 0
      - 65%
 
+The fourth placement (place-4) has the transmit bubble fixes and the strict
+alternation of data-buffer banks. It misses by 11.6 ps on a single endpoint, the
+write buffer's error bit at the end of the RAM read and SEC-DED check. Placement
+repair left that one path, and it stands in signoff/pending until the clock-tree
+stage repairs it. The early sign-off run on its DEF passed lock, placement
+(taps), exceptions, constrained and sdc in both modes, and the floorplan check
+passed on it and failed, as it must, on its faulty case.
+
+.. code-block:: text
+
+   u_wdb.u_store.g_bank[0].u_bank.u_high.u_macro/rd_out[163]   239.8
+   ...
+   u_wdb.u_skid.out_data[522]$_DFF_P_/D                        701.1
+                             -11.6   slack (VIOLATED)
+   worst slack max -11.6
+   tns max -11.6
+
 Worst setup path into each unit's registers in place-3, from
 scripts/report_unit_paths.tcl:
 

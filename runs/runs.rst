@@ -49,3 +49,13 @@ placed design area including the 17,621 um2 of macros.
      - not run
      - 32,182
      - placement_first.rst
+   * - place-4
+     - 30a1f4e
+     - placement, early sign-off, floorplan check
+     - -11.6
+     - -0.012
+     - not run
+     - not run
+     - not run
+     - 31,922
+     - placement_first.rst
