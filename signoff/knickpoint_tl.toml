@@ -1,0 +1,70 @@
+include = "signoff/knickpoint_tl.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/syn/knickpoint_tl_synth.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/knickpoint_tl_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/knickpoint_tl_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after the first global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request"]
+reason = "register request, one reg_clk flop, into a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.done"]
+reason = "access-done level, one clk flop, into a two-flop synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.port_write", "u_regs.port_addr", "u_regs.port_wdata"]
+reason = "held by the requester from reg_req rising until reg_ack rises, and captured once when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+reason = "loaded at the access and held until the next request, sampled when the synchronized done raises reg_ack"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in scan shift test_mode bypasses the reset synchronizers, and the tester holds both resets inactive"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register field lies above bit 15; counters are cleared by any write"
