@@ -419,8 +419,7 @@ Ordering
   them. The memory controller returns them in address order.
 - Lines of different reads leave in the order in which they arrived on
   ``mc_rd``.
-- A read's R follows the last D of its last line, in a later slot or a later
-  flit.
+- A read's R follows the last D of its last line, in a later flit.
 - A write's R follows the memory controller's acceptance of its last line on
   ``mc_wr``.
 - The order of R slots of different commands is free. Responses are matched to
@@ -472,6 +471,10 @@ and no new flit is started while the window is full.
 - Each nak or time-out of the same number as the one before adds to a count,
   which any acknowledgement that releases a flit clears. When the count passes
   ``REPLAY_LIMIT`` the block sets ``STATUS.link_error``. Replay goes on.
+
+The link layer delivers ``lrx_ack`` in the order the host sent them. A replay
+starts reading the replay buffer only once every flit already chosen has been
+written there.
 
 The host follows the same receive rules for the block's flits, so a replayed
 flit that was already taken is a duplicate. The host must also replay after a
