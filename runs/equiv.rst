@@ -105,8 +105,22 @@ older synthesis, before the buffer store changed. Against the current RTL it
 differs at a register file's write enable in the read buffer, as that change
 explains. Against the synthesized netlist it was placed from, with the scan
 constants and outputs as above, it proved equal in 50 s. Its 6,076 tap cells
-have no pins and are dropped by the checker. The proof against the RTL is
-repeated when the flow places a netlist of the current RTL.
+have no pins and are dropped by the checker.
+
+The flow then placed a netlist of RTL commit fbf776b at commit 5f4584a (run
+place-4). ``make equiv-placed`` proved that placed netlist, with its scan flops,
+16 chains and repair buffers, equal to the RTL in 18.4 s, and
+``make equiv-selftest`` saw a copy with one output driver inverted refuted at
+``mc_wr_data[6]`` in 97.4 s:
+
+.. code-block:: text
+
+   verdict                            EQUIVALENT
+   wall time, s                       18.4
+   equiv: proved
+   ...
+   differs at                         mc_wr_data[6] in frame 6
+   equiv: the changed netlist differs at mc_wr_data[6], as it should
 
 What is not checked
 -------------------
