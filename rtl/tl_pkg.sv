@@ -1,18 +1,6 @@
 package tl_pkg;
 
-  localparam int SLOT_BITS = 64;
-  localparam int FLIT_BITS = 512;
-  localparam int SLOTS = 8;
-  localparam int LINE_BITS = 512;
-  localparam int TAG_BITS = 9;
-  localparam int ADDR_BITS = 40;
-  localparam int SEQ_BITS = 8;
-  localparam int BANKS = 4;
-  localparam int BANK_ROWS = 128;
-  localparam int ENTRY_BITS = 57;
-  localparam int QUEUE_DEPTH = 32;
   localparam int BUFFER_LINES = 128;
-  localparam int REPLAY_DEPTH = 64;
 
   // receive templates: command slots then data slots
   function automatic logic [2:0] rx_c_slots(input logic [3:0] template_id);
