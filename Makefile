@@ -11,6 +11,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 include tools/tools.mk
 include tools/equiv.mk
 include tools/poppy.mk
+include tools/netsim.mk
 include tb/tb.mk
 include model/model.mk
 include flow/flow.mk
