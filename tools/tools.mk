@@ -53,10 +53,17 @@ SHIFT_SDC := constraints/knickpoint_tl_shift.sdc
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SOURCES) $(FUNC_SDC) $(SLOW_LIBS)
+# the netlist is redone when the content of an input changes, whatever the files' dates
+$(SYNTH_DIR)/synth.inputs: tools/synth.tcl $(SYNTH_SOURCES) $(FUNC_SDC) $(SLOW_LIBS) FORCE
 	@mkdir -p $(SYNTH_DIR)
+	@{ echo '$(SYNTH) $(HEADER_LANES) $(THREADS)'; sha256sum tools/synth.tcl $(SYNTH_SOURCES) $(FUNC_SDC) $(SLOW_LIBS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(HEADER_LANES) $(THREADS) $(SLOW_LIBS) \
 	  2>&1 | tee $(SYNTH_DIR)/synth.log
+	@test -s $@
+	@touch $@
 
 # trial netlists at fewer header lanes, beside the built one
 synth-lanes: $(SLOW_LIBS)
