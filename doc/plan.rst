@@ -260,13 +260,22 @@ chains. The reset synchronizer flops are not, and no chain ends on a
 synchronizer's first stage. ASAP7's scan flop has only an inverted output, so
 chains invert, and the scan shift simulation accounts for it.
 
+Once the clock tree is built, each chain keeps its flops but is stitched again
+leaf by leaf: the leaves in the order of the chain's strip, and the flops of a
+leaf nearest first. A link between flops of one leaf needs no hold buffer,
+while a link between leaves of different branches often needed three. This
+cut the links that change leaf from about 15,500 to 1,600 and the hold buffers
+from 13,600 to 7,200 in run route-1.
+
 Floorplan
 ---------
 
-The outline is a 1.5:1 rectangle with the long edges north and south. With
-about 13,000 um2 of cells after scan, tree and repair and 17,620 um2 of macros
-at 62% utilization, the core is 49,400 um2, so about 272 um by 181 um. The
-final outline is set at RTL freeze from the placed cell area.
+The outline is a 1.5:1 rectangle with the long edges north and south. It is
+set at RTL freeze from the cell area measured after scan, clock tree and
+repair in run route-1: 15,260 um2 of standard cells and taps and 17,621 um2 of
+macros at 62% utilization give a core of 281.88 um by 187.92 um (52,970 um2).
+With a margin of 1.08 um the die is 284.04 um by 190.08 um (53,990 um2). The
+plan's first estimate of 13,000 um2 of cells gave 272 um by 181 um.
 
 .. list-table::
    :header-rows: 1
@@ -296,20 +305,52 @@ tracks each, so the column is 60 um wide with pins on M5 and M7. The
 pass-through flops are placed by script under their pins and fixed, because the
 ECO must not move them.
 
+Each pair of command-table banks is centred on the body of the RAM nearest the
+crossing column, the south pair west of it and the north pair east of it, with
+a 10 um pin channel on its outer sides. A bank at the mouth of a RAM pin channel
+blocks the channel's wires (run route-2). The banks' power rails are M4 bars
+across their width, and the router could not reach their pins where an M9
+strap's via stack stood near the pin edge or where the pins lay on an M5 track.
+Each bank is therefore placed with its pin column half way between two M5
+tracks and at least 0.7 um clear of every M9 strap (run route-7).
+
 Clock tree and power
 --------------------
 
 One tree serves ``clk``, with clock gates in ``clock_gate`` wrappers on the wide
-pipeline registers. The macros' clock pins are taken about 40 ps ahead of the
-register leaves. The fakeram inputs need 50 ps of hold (55 ps with the 10%
-derate) at every corner, and the early macro clock covers most of it and gives
-the read paths the same time back. Port registers stay within 30 ps of the mean
-arrival.
+pipeline registers, and one serves ``reg_clk``. Both are built of SLVT buffers
+(BUFx4 to BUFx12f, a BUFx16f at the root), which cut the mean latency at the
+slow corner from 378 ps in LVT to 336 ps and with it the 5% derate between
+branches. The tree is built with a skew limit of 20 ps.
+
+The macros' clock pins are taken about 40 ps ahead of the register leaves. The
+fakeram inputs need 50 ps of hold (55 ps with the 10% derate) at every corner,
+and the early macro clock covers most of it and gives the read paths the same
+time back. The macro clock pins are taken off the net while the register tree
+is built. Each macro then gets its own SLVT BUFx8 beside its clock pins, since
+a register file's two clock pins load 50 fF, and the buffer's input joins the
+``clk`` tree net whose arrival, plus the measured delay of buffer and stub,
+lands nearest to 40 ps before the registers' mean. A few passes fit that delay
+and keep the best net for each macro. Port registers stay within 30 ps of the
+mean arrival.
+
+The design is one level, so its timing is flat: every check reads the whole
+layout, and no block timing views are involved.
+
+Global routing reserves 30% of M2, 25% of M3, 15% of M4 and 20% of M5 for pin
+access and detailed routing, and none of M6 and M7. Over the macro rows and
+the banks only M5 to M7 are free, so east-west wires there have M6 alone, which
+overflowed with the stock 25% on every layer (run route-3).
 
 Signals use M1 to M7. The grid has M1 and M2 rails, straps on M8 and M9, and via
 stacks to the rails and the macros' M4 pins. The drop analysis feeds each rail
-from bump sites on a 50 um grid, VDD and VSS interleaved, each a 16 um pad on the
-M9 straps, and adds 3 mW for each 64x256 RAM and 1.5 mW for each register file.
+from bump sites on a 50 um grid, VDD and VSS alternating like a checkerboard,
+each a 16 um pad on the M9 straps, and adds 3 mW for each 64x256 RAM and 1.5 mW
+for each register file. A bump pitch of 50 um is a usual flip-chip pitch, and
+the checkerboard puts a rail's nearest bumps 71 um apart diagonally, so no
+point of the block is more than about 35 um from a pad of each rail. The feed
+points are the M9 straps of the rail under each pad, 4 um apart along each
+strap, and scripts/power_sources.py writes them from the final DEF.
 
 Timing budget
 -------------
@@ -343,3 +384,74 @@ Timing budget
 The port budgets put port registers within about 40 um of their pins. The
 crossing's 370 ps budgets allow about 50 um at each end, which covers a macro
 row. The register port's 5 ns budgets are loose.
+
+Layout reports
+--------------
+
+Four short reports cover the layout targets that the sign-off command does not
+judge. Each reads the LEFs and one DEF in its own OpenROAD session, writes
+``REPORT_DIR/KEY.rpt`` and ends with one line, ``pass KEY ...`` or
+``miss KEY ...``. The exit status is 0 on a pass, 1 on a miss and 2 when the
+report cannot run (a missing file, an empty set of objects or a layout without
+a clock tree). ``make layout-reports`` runs all four on ``REPORT_DEF``, and
+``make layout-reports-selftest`` requires status 1 from each on its faulty
+case in tests/cases/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - figure
+     - limit
+   * - ``utilization``
+     - cells, taps and macros over the core area
+     - ``utilization_limit`` of the flow settings (72%); the 62% target is
+       printed beside it
+   * - ``slvt_share``
+     - SLVT instances over all standard cells
+     - 35%
+   * - ``passthru``
+     - crossing pins and flops that keep the floorplan's rules
+     - every rule met by every bit
+   * - ``clock_skew``
+     - largest offset of a port register from its clock's register mean
+     - 30 ps for ``clk`` and ``reg_clk``
+
+Utilization is the area of the standard cells, the taps and the macros over
+the core area. Fill and decap cells are left out. The outline is sized for 62%
+at RTL freeze, and the report misses only above the placement limit of the
+flow settings, so that the floorplan and the report share one number.
+
+The SLVT share counts instances whose master ends in ``_ASAP7_75t_SL`` over
+every standard cell. Fill, decap, taps and macros are not in the denominator,
+so the share is higher than one taken over all instances. The area share is
+printed as well but is not judged.
+
+The pass-through report takes each ``pt_in[i]`` and ``pt_out[i]`` pair. The
+input must be on the south edge and the output on the north edge, on one layer,
+inside the crossing column, and less than half a track pitch apart in x, so
+that both ends lie on one routing track. The first-stage flop of a bit is the
+flop that ``pt_in[i]`` reaches through buffers and inverters, and the second
+stage is the flop that drives ``pt_out[i]``. Every flop under ``u_passthru``
+must be one of these. Each must be fixed, have its centre inside the column,
+and sit at its pins' x or east of it by at most its own width and a tap width,
+which is as far as the floorplan script can push it. The first stage must fill
+whole rows from the band's south side and the second from its north side, with
+bits in rising order from west to east along every row. The report does not
+judge the wiring between the stages or the timing of the crossing.
+
+The clock report needs a layout with a built clock tree. A clock counts as
+built when a buffer or inverter stands between its port and every clock pin,
+and the report stops with status 2 otherwise. It reads the slow corner
+Liberty, the functional constraints and either a SPEF (``REPORT_SPEF``) or
+parasitics estimated from placement, and propagates the clocks. The arrival of
+a sink is that of the rising edge from the port, midway between its early and
+late values, so that the 5% derate drops out. Sinks are grouped into port
+registers, other registers and macro clock pins. A port register has a path
+through logic alone from a data port to its D input, or from its output to a
+data port. The clock, reset, scan and test-mode ports do not count. Minimum, mean,
+maximum and skew (maximum less minimum) are given for each group. A port
+register must lie within 30 ps of the mean over its clock's registers, which
+leaves out the macros and the clock gates. Only the slow corner is measured. A
+register on a falling clock edge stops the report, because the design has
+none.

@@ -130,43 +130,94 @@ puts "macro rows end at x $north_end (north) and $south_end (south), band $band_
 # command table banks
 # two banks stand back to back against the south row west of the crossing column, and two against
 # the north row east of it, a halo off the rows. no x then holds a bank at both sides of the band,
-# which would leave the band's east-west wires there only M6.
+# which would leave the band's east-west wires there only M6. each pair is centred on the body of
+# the nearest RAM, because a bank at the mouth of a RAM pin channel stops the channel's wires from
+# leaving it (run route-1 overflowed there).
 lassign $column column_west column_east
 lassign $macro_halo halo_x halo_y
 set banks [find_insts {*}$table_banks]
 if {[llength $banks] != 4} {
   error "expected four command table banks, found [llength $banks]"
 }
+set south_centre ""
+set north_centre ""
+foreach inst [find_insts fakeram7_64x256 *] {
+  set box [$inst getBBox]
+  set x_min [um [$box xMin]]
+  set x_max [um [$box xMax]]
+  set centre [expr {($x_min + $x_max) / 2}]
+  if {[um [$box yMin]] < $core_y0 + 1} {
+    if {$x_max <= $column_west && ($south_centre eq "" || $centre > $south_centre)} {
+      set south_centre $centre
+    }
+  } elseif {$x_min >= $column_east && ($north_centre eq "" || $centre < $north_centre)} {
+    set north_centre $centre
+  }
+}
+if {$south_centre eq "" || $north_centre eq ""} {
+  error "no RAM body for the command table banks beside the crossing column"
+}
+# The banks' power rails are M4 bars across their whole width, so every M9 strap over a bank
+# drops a via stack onto them, and a stack at a pin edge hemmed in the pins there (run route-2).
+# Pins that lay between two M5 tracks could not be reached either (run route-3). Each bank takes
+# the place nearest its own whose pin column lies on an M5 track and in a gap between straps.
+set stripe_step [expr {$m9_pitch / 2}]
+set strap_phase [expr {$core_x0 + $m9_offset}]
+set pin_track_pitch 0.048
+set pin_track_offset 0.012
+
+proc bank_x {wanted width orient direction} {
+  global stripe_step strap_phase m9_width pin_track_pitch pin_track_offset pin_strap_clearance \
+    pin_track_phase
+  set pin_offset [expr {$orient eq "R0" ? 0.012 : $width - 0.012}]
+  set first [expr {round(($wanted + $pin_offset - $pin_track_offset) / $pin_track_pitch)}]
+  set best ""
+  for {set step -80} {$step <= 80} {incr step} {
+    set pin [expr {$pin_track_offset + ($first + $step + $pin_track_phase) * $pin_track_pitch}]
+    set x [expr {$pin - $pin_offset}]
+    if {($direction eq "down" && $x > $wanted) || ($direction eq "up" && $x < $wanted)} {
+      continue
+    }
+    set strap [expr {($pin - $strap_phase) / $stripe_step}]
+    set distance [expr {abs($strap - round($strap)) * $stripe_step - $m9_width / 2}]
+    if {$distance < $pin_strap_clearance} {
+      continue
+    }
+    if {$best eq "" || abs($x - $wanted) < abs($best - $wanted)} {
+      set best $x
+    }
+  }
+  if {$best eq ""} {
+    error "no place near $wanted puts a bank's pins on a track clear of the straps"
+  }
+  return [format %.3f $best]
+}
+
 foreach inst $banks edge {south south north north} order {inner outer inner outer} {
   set width [um [[$inst getMaster] getWidth]]
   set height [um [[$inst getMaster] getHeight]]
   if {$edge eq "south"} {
     set y [snap [expr {$band_bottom + $halo_y}] $macro_y_step up]
-    if {$order eq "inner"} {
-      set x [expr {$core_x0 + [snap [expr {$column_west - $pin_channel - $width - $core_x0}] $site_width down]}]
-      set orient MY
-      lappend channels [list [expr {$x + $width}] $y $column_west [expr {$y + $height}]]
-    } else {
-      set x [expr {$core_x0 + [snap [expr {$inner_x - $halo_x - $width - $core_x0}] $site_width down]}]
-      set orient R0
-      lappend channels [list [expr {$x - $pin_channel}] $y $x [expr {$y + $height}]]
-    }
+    set centre $south_centre
   } else {
     set y [snap [expr {$band_top - $halo_y - $height}] $macro_y_step down]
-    if {$order eq "inner"} {
-      set x [expr {$core_x0 + [snap [expr {$column_east + $pin_channel - $core_x0}] $site_width up]}]
-      set orient R0
-      lappend channels [list $column_east $y $x [expr {$y + $height}]]
-    } else {
-      set x [expr {$core_x0 + [snap [expr {$inner_x + $inner_width + $halo_x - $core_x0}] $site_width up]}]
-      set orient MY
-      lappend channels [list [expr {$x + $width}] $y [expr {$x + $width + $pin_channel}] [expr {$y + $height}]]
-    }
+    set centre $north_centre
+  }
+  set west_x [bank_x [expr {$centre - $halo_x / 2 - $width}] $width R0 down]
+  set east_x [bank_x [expr {$centre + $halo_x / 2}] $width MY up]
+  if {($edge eq "south") == ($order eq "inner")} {
+    # pins east
+    set x $east_x
+    set orient MY
+    lappend channels [list [expr {$x + $width}] $y [expr {$x + $width + $pin_channel}] [expr {$y + $height}]]
+  } else {
+    # pins west
+    set x $west_x
+    set orient R0
+    lappend channels [list [expr {$x - $pin_channel}] $y $x [expr {$y + $height}]]
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   lappend placed_macros [$inst getName]
-  set inner_x $x
-  set inner_width $width
 }
 
 foreach inst [$block getInsts] {

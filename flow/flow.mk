@@ -14,6 +14,16 @@ PLACED_ODB := $(PNR_DIR)/placed.odb
 PLACED_DEF := $(PNR_DIR)/placed.def
 PLACED_PICTURE := runs/placed.png
 PNR_SETTINGS := flow/settings.tcl
+FINAL_DEF := $(PNR_DIR)/final.def
+FINAL_GDS := $(PNR_DIR)/final.gds
+FINAL_PICTURE := runs/layout.png
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LYT := $(KIT)/KLayout/asap7.lyt
+KIT_TECH_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef
+KIT_CELL_LEFS := $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_MACRO_LEFS := $(foreach macro,fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64,$(KIT)/lef/$(macro).lef)
+KIT_CELL_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 export FLOW_HOME
 export RESULTS_DIR := $(PNR_DIR)
@@ -21,9 +31,15 @@ export REPORTS_DIR := $(PNR_DIR)/reports
 export SYNTH_NETLIST_FILES := $(SYNTH_NETLIST)
 export SDC_FILE := $(FUNC_SDC)
 
-.PHONY: place place-picture check-floorplan pnr-clean
+.PHONY: place place-picture route gds layout-picture check-floorplan pnr-clean
 
 place: $(PLACED_DEF)
+
+route: $(FINAL_DEF)
+
+gds: $(FINAL_GDS)
+
+layout-picture: $(FINAL_PICTURE)
 
 # each stage keeps a digest of its inputs (its script, the settings, the checkpoint before it and
 # the tool's command), rewritten only when its content changes, so that a stage is redone only
@@ -49,8 +65,30 @@ $(eval $(call pnr_stage,place,$(PNR_DIR)/scan_swap.odb $(FUNC_SDC),$(PNR_DIR)/sc
 $(eval $(call pnr_stage,scan_stitch,$(PNR_DIR)/place.odb $(FUNC_SDC),$(PNR_DIR)/place.odb,scan_stitch.odb))
 $(eval $(call pnr_stage,place_repair,$(PNR_DIR)/scan_stitch.odb $(FUNC_SDC),$(PNR_DIR)/scan_stitch.odb,placed.odb))
 
+$(eval $(call pnr_stage,cts,$(PNR_DIR)/placed.odb $(FUNC_SDC),$(PNR_DIR)/placed.odb,cts_tree.odb))
+$(eval $(call pnr_stage,scan_reorder,$(PNR_DIR)/cts_tree.odb,$(PNR_DIR)/cts_tree.odb,scan_reorder.odb))
+$(eval $(call pnr_stage,cts_repair,$(PNR_DIR)/scan_reorder.odb $(FUNC_SDC),$(PNR_DIR)/scan_reorder.odb,cts.odb))
+$(eval $(call pnr_stage,groute,$(PNR_DIR)/cts.odb $(FUNC_SDC),$(PNR_DIR)/cts.odb,grouted.odb))
+$(eval $(call pnr_stage,route,$(PNR_DIR)/grouted.odb $(FUNC_SDC),$(PNR_DIR)/grouted.odb,routed.odb))
+$(eval $(call pnr_stage,final,$(PNR_DIR)/routed.odb $(FUNC_SDC),$(PNR_DIR)/routed.odb,final.odb))
+
 # the DEF is written with the last checkpoint
 $(PLACED_DEF): $(PLACED_ODB)
+	@test -s $@
+
+$(FINAL_DEF): $(PNR_DIR)/final.odb
+	@test -s $@
+
+# the kit's cell layouts merged into the routed DEF
+$(FINAL_GDS): flow/gds_merge.py $(FINAL_DEF)
+	$(KLAYOUT_PYTHON) flow/gds_merge.py $(FINAL_DEF) $@ $(KIT_LYT) $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) -- $(KIT_CELL_GDS) \
+	  > $(PNR_LOGS)/gds.log 2>&1 || { tail -20 $(PNR_LOGS)/gds.log; exit 1; }
+	@tail -1 $(PNR_LOGS)/gds.log
+
+$(FINAL_PICTURE): flow/picture.tcl $(FINAL_DEF)
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(abspath $@) \
+	  $(OPENROAD) $(OPENROAD_FLAGS) flow/picture.tcl > $(PNR_LOGS)/final_picture.log 2>&1 || { tail -20 $(PNR_LOGS)/final_picture.log; exit 1; }
 	@test -s $@
 
 $(PNR_LOGS):

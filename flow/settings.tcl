@@ -28,6 +28,13 @@ foreach vt {RVT LVT SLVT} {
     lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
   }
 }
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%s_FF_nldm_211120.lib.gz INVBUF_%s_FF_nldm_220122.lib.gz OA_%s_FF_nldm_211120.lib.gz
+                 SIMPLE_%s_FF_nldm_211120.lib.gz SEQ_%s_FF_nldm_220123.lib} {
+    lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set site asap7sc7p5t
@@ -41,8 +48,9 @@ set top_signal_layer M7
 
 # floorplan: outline
 # the core is sized from this cell area (after scan, clock tree and repair), the macros of the
-# netlist and the utilization
-set cell_area 13000.0
+# netlist and the utilization. the area is the standard cells and taps measured after the clock
+# tree's repair in run route-1.
+set cell_area 15260.0
 set utilization 0.62
 set aspect_ratio 1.5
 set core_margin 1.08
@@ -73,6 +81,9 @@ set table_banks {fakeregfile_128x64 *u_cmd_table*}
 set pin_channel 10.0
 set macro_y_step 0.048
 set macro_halo {1.08 0.54}
+# command table bank pins: place in M5 track pitches and least clearance to an M9 strap
+set pin_track_phase 0.5
+set pin_strap_clearance 0.7
 
 # floorplan: crossing column, from the die's west edge
 set column {106.0 166.0}
@@ -128,3 +139,38 @@ set scan_fanout 24
 set place_density 0.68
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* DFF*}
 set utilization_limit 0.72
+
+# clock tree
+set clock_rc_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 20
+set hold_margin 5
+set clock_net clk
+set macro_clock_pins {clk wclk rclk}
+set macro_clock_lead 40
+set macro_clock_window 8
+set macro_clock_driver BUFx8_ASAP7_75t_SL
+set macro_clock_driver_gap 2.0
+set macro_clock_driver_delay 25
+set macro_clock_stub_delay 0.3
+
+# global route
+# Over the macro rows and the command table banks only M5 to M7 are free, so east-west wires
+# there have M6 alone, which overflowed in run route-2 with the stock 0.25 on every layer. M6 and
+# M7 have no cell pins to reach and keep no reserve, and M4 keeps less.
+set layer_adjustment 0.25
+set layer_adjustments {M2 0.30 M4 0.15 M5 0.20 M6 0.0 M7 0.0}
+set setup_margin 5
+
+# detailed route
+set extraction_rules $platform_dir/rcx_patterns.rules
+set routed_setup_margin 0
+set routed_hold_margin 2
+# each threshold's own fillers, since a gap takes the implant of the cells beside it
+set filler_cells {DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+
+# experiments
+if {[info exists ::env(FLOW_OVERRIDES)]} {
+  source $::env(FLOW_OVERRIDES)
+}

@@ -1,0 +1,45 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+define_corners slow fast
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $fast_libs $macro_libs] {
+  read_liberty -corner fast $lib
+}
+read_db $results_dir/grouted.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $rc_script
+set_extraction_rules_file $extraction_rules
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use_cells
+
+detailed_route -output_drc $reports_dir/route_drc.rpt -verbose 1
+
+# timing on extracted wires
+repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] \
+  -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin
+
+# fillers, then the last markers
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+set markers [finish_route]
+set faults [check_wiring]
+set antennas [check_antennas -report_file $reports_dir/antenna.rpt]
+
+set stream [open $reports_dir/route_summary.rpt w]
+puts $stream "router_violations $markers"
+puts $stream "wiring_faults $faults"
+puts $stream "antenna_violations $antennas"
+close $stream
+puts "router violations $markers, wiring faults $faults, antenna violations $antennas"
+
+write_db $results_dir/routed.odb
