@@ -9,17 +9,18 @@ def fail(message):
     sys.exit(1)
 
 
-if len(sys.argv) != 4:
-    fail("usage: slack_gate.py REPORT KEY PENDING")
+if len(sys.argv) not in (4, 5) or (len(sys.argv) == 5 and sys.argv[4] not in ("max", "min")):
+    fail("usage: slack_gate.py REPORT KEY PENDING [max|min]")
 
 report, key, pending = Path(sys.argv[1]), sys.argv[2], Path(sys.argv[3])
+check = sys.argv[4] if len(sys.argv) == 5 else "max"
 if not report.is_file():
     fail(f"{report} is missing")
 
 # the report must hold exactly one worst-slack and one tns line
 text = report.read_text()
-worst = re.findall(r"^worst slack max (-?[0-9.]+)$", text, re.M)
-total = re.findall(r"^tns max (-?[0-9.]+)$", text, re.M)
+worst = re.findall(rf"^worst slack {check} (-?[0-9.]+)$", text, re.M)
+total = re.findall(rf"^tns {check} (-?[0-9.]+)$", text, re.M)
 if len(worst) != 1 or len(total) != 1:
     fail(f"{report} has {len(worst)} worst-slack and {len(total)} tns lines, not one each")
 worst_ps, total_ps = float(worst[0]), float(total[0])

@@ -1,4 +1,4 @@
-include = "signoff/knickpoint_tl.limits.toml"
+include = ["signoff/knickpoint_tl.limits.toml", "signoff/knickpoint_tl.power.toml"]
 design = "design.json"
 
 [files]
