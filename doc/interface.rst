@@ -410,7 +410,8 @@ therefore stops the transmit stream, and never deadlocks it.
 
 Each data header uses one read-line credit and each R slot one response credit.
 The block starts with no credits of either kind and adds what each accepted
-receive header returns.
+receive header returns. It holds at most 1023 credits of each kind, and credits
+returned beyond that are lost.
 
 Ordering
 ~~~~~~~~
@@ -465,9 +466,10 @@ and no new flit is started while the window is full.
   already in the output stage are sent first. No new flit is started until the
   replay ends. A nak during a replay restarts the replay at its number. A nak
   of a number outside the window is ignored.
-- When flits are unacknowledged and no acknowledgement or nak has arrived for
-  ``REPLAY_TIMEOUT`` cycles, the block replays from the oldest unacknowledged
-  flit, as for a nak of that number.
+- When flits are unacknowledged and no acknowledgement or nak of a number in
+  the window has arrived for ``REPLAY_TIMEOUT`` cycles, the block replays from
+  the oldest unacknowledged flit, as for a nak of that number. An ignored
+  acknowledgement or nak does not restart this count.
 - Each nak or time-out of the same number as the one before adds to a count,
   which any acknowledgement that releases a flit clears. When the count passes
   ``REPLAY_LIMIT`` the block sets ``STATUS.link_error``. Replay goes on.
@@ -760,10 +762,12 @@ clock. Minimum lengths:
 
 A core reset (``rst_n`` alone):
 
-- From the second ``clk`` edge after ``rst_n`` falls until the third edge after
-  it rises, ``lrx_ready``, ``ltx_valid``, ``ltx_ack_valid``, ``mc_cmd_valid``,
-  ``mc_wr_valid`` and ``mc_rd_ready`` are low. Outputs in the first cycle of
-  the reset are not defined.
+- The reset has taken effect by the first rising ``clk`` edge that comes at
+  least one ``clk`` period after ``rst_n`` falls. That is the next edge when
+  ``rst_n`` falls at a rising edge, and the second edge otherwise. From that edge
+  until the third edge after ``rst_n`` rises, ``lrx_ready``, ``ltx_valid``,
+  ``ltx_ack_valid``, ``mc_cmd_valid``, ``mc_wr_valid`` and ``mc_rd_ready`` are
+  low. Outputs before that edge are not defined.
 - ``reg_ack`` falls within 3 ``reg_clk`` cycles of ``rst_n`` falling and stays
   low until ``rst_n`` has been high for 3 ``reg_clk`` cycles. No register
   access is performed during that time. A request held across the reset that was

@@ -2,8 +2,31 @@ Mutants
 =======
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic, and the testbench must catch 26 and 14 of them. Each run took
-about 3.5 minutes.
+control logic, and the testbench must catch 26 and 14 of them. The draw follows
+from the RTL alone, so every round below judged the same 50 mutants. A round
+took 3.5 to 5 minutes on four cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - first run
+     - after the banks phase
+     - after the survivor tests
+     - bar
+   * - all modules
+     - 21 of 30
+     - 25 of 30
+     - 29 of 30
+     - 26
+   * - control logic
+     - 16 of 20
+     - 17 of 20
+     - 20 of 20
+     - 14
+
+Banks phase
+-----------
 
 The first draw, on the testbench that passed every run, caught 21 of 30 over
 all modules and 16 of 20 in control logic. Most survivors sat in the command
@@ -16,36 +39,94 @@ The existing check that no memory tag is given to two outstanding commands then
 catches three of them, and a new check that each pile reaches its target the
 fourth.
 
+Survivor tests
+--------------
+
+Each survivor was traced in the mutated netlist (``mutants/mutated.v``) to the
+cell that it changes. Two of them had been read wrongly. The name
+``progress[153]`` is bit 153 of the flattened progress vector, which is bit 1
+of the counter of memory tag 76 (bank 0, row 76), not of tag 153. Mutant 8
+changes the flag term of one pair of lengths only, a flit of three stream words
+followed by one of four.
+
 .. list-table::
    :header-rows: 1
 
-   * - draw
-     - first run
-     - after the banks phase
-     - bar
-   * - all modules
-     - 21 of 30
-     - 25 of 30
-     - 26
-   * - control logic
-     - 16 of 20
-     - 17 of 20
-     - 14
+   * - mutant
+     - change
+     - test that catches it
+   * - 8
+     - the next-flit flag for four stream words after a flit of three ignores
+       the read-line credit
+     - credits run: two read-line credits in circulation, returned after
+       random delays, with only the one-, three- and four-slot stream templates
+       enabled, so that a flit of three ends just before a data header with no
+       credit left. The block then sends the header without a credit.
+   * - 14 (and 109 in control)
+     - bit 1 of the progress counter of tag 76 toggles in every idle cycle
+     - banks run: after a reset the first 76 reads of bank 0 are held at the
+       memory controller for 1500 cycles, so that the bank's later reads share
+       rows 76 to about 80. A line of tag 76 then carries a wrong line index.
+   * - 26
+     - the nak counter of ``RX_ERRORS`` saturates at 0xEFFF
+     - regs run: 65,600 pairs of flits, each flit in sequence after a copy
+       numbered one ahead of it, so that every pair draws a nak. The seven data
+       chunks of each flit in sequence have no write, so both halves of
+       ``RX_ERRORS`` must read 0xFFFF. The phase adds 131,200 cycles.
+   * - 30
+     - the second stage of the core reset synchronizer has no asynchronous
+       reset, so the core reset takes effect one edge late
+     - reset_core run: ``rst_n`` falls once at a rising ``clk`` edge (a
+       nonblocking assignment, so that edge still sees it high), and the port
+       monitor requires the ready and valid outputs low from the next edge
+   * - 93 (control)
+     - ``lrx_ready`` inverted in the skid's ready term, which matters only
+       while a flit is split
+     - banks run: 120 reads of bank 3 held while writes in four-header flits
+       drain slowly and fill the bank, so that flits split at four lanes
+   * - 98 (control)
+     - the drain error of a write on tag 359 (bank 2, row 103) is never stored
+     - ecc run: a double-bit write-buffer injection on three writes to each
+       bank in turn while 103 held reads keep the low rows of bank 2
+   * - 99 (control)
+     - the counter of tag 493 (bank 3, row 109) is not cleared when the entry
+       is written
+     - banks run: bank 3 is piled to all 128 rows twice, so row 109 serves two
+       reads in turn
 
-Survivors that remain, with what is known of each:
+Mutant 30 was hidden by the interface specification, which left the outputs
+undefined until the second edge after ``rst_n`` falls. It now states what the
+RTL does and what the reset's one-period delay constraint gives: the reset has
+taken effect by the first edge at least one period after the fall, which is
+the next edge when ``rst_n`` falls at a rising edge. The port monitor applies
+that rule to every reset of every run.
+
+No run had split a flit at four lanes before. A bank filled with held reads
+also reserves the whole read buffer, so the in-order command queue stops and
+the host runs out of command credits before a four-header flit meets the full
+bank. The split phase therefore fills the last rows with writes.
+
+Survivor
+--------
 
 .. code-block:: text
 
-   8   tl_tx_choice.sv:140  '!header_within(pos_next[s], k)' stuck at 1
-   14  tl_rx_progress.sv:22  progress[153] inverted
-   17  clock_gate.sv:8  clock inverted at u_rdb.g_metadata[97].u_gate.u_icg
-   26  tl_regs_counter.sv:19  bit 12 of a counter's saturated value stuck at 0
-   30  reset_sync.sv:12  u_core_reset.stage2 is never reset
+   17  rtl/clock_gate.sv:8  clock inverted at pin CLK of u_rdb.g_metadata[97].u_gate.u_icg
 
-A one-line-credit phase with four-line reads in the credits run did not reach
-mutant 8. Mutant 14 needs a multi-line command on tag 153, which the
-lowest-free-row allocation seldom gives. Mutant 17 needs about 98 lines held in
-the read buffer with their metadata checked. Mutant 26 needs 65,535 naks. Mutant
-30 delays the core reset by one edge at its start, where the interface
-specification leaves the outputs undefined, so no port check can see it; this
-was reasoned from the RTL and not simulated. The miss stands in signoff/pending.
+The change moves the write of read-buffer metadata entry 97 to the falling edge
+of ``clk``. The entry's enable and data come from flops on the rising edge and
+hold through the cycle, and a read of the entry in the cycle of its write takes
+the bypass, so the value seen is the same at every later rising edge. No
+zero-delay simulation can tell it apart. Only a timed simulation of the gated
+clock would, which the bench does not run.
+
+Cost and what was not run
+-------------------------
+
+The twelve runs took 6.9 s of processor time in the sign-off bench check, the
+regs run 2.7 s of it. The last round took 202 s. Every new check was first seen
+to fail on a copy of the RTL with the same change made by hand, and the
+sign-off round confirmed each catch. The two remaining misses in coverage
+(``tl_cmd_table.sv`` lines 442 and 444, a backlog of more than three ECC events)
+need four or more cycles in a row with two corrected table checks each, and no
+run reaches them.
