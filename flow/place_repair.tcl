@@ -9,10 +9,52 @@ foreach lib [concat $slow_libs $macro_libs] {
   read_liberty $lib
 }
 read_db $results_dir/scan_stitch.odb
+set block [ord::get_db_block]
 read_sdc $sdc_file
 source $rc_script
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
+
+# An input port that meets anything but flops gets a buffer of its own, held against later
+# repair, which otherwise removed some and left ports on logic (run route-8). Ports that reach
+# only flops keep their direct wiring, so the crossing's inputs still land straight on their
+# fixed flops.
+set port_buffer_master [[ord::get_db] findMaster $port_buffer]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || \
+      [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set meets_logic 0
+  foreach term [$net getITerms] {
+    set master [[$term getInst] getMaster]
+    if {[[$term getInst] findITerm CLK] eq "NULL"} {
+      set meets_logic 1
+    }
+  }
+  if {!$meets_logic} {
+    continue
+  }
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer_master "${name}_port_buffer"]
+  set inner [odb::dbNet_create $block "${name}_port"]
+  foreach term [$net getITerms] {
+    $term disconnect
+    $term connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  incr buffered
+}
+global_connect
+puts "input ports given a buffer: $buffered"
+detailed_placement
 
 estimate_parasitics -placement
 repair_design

@@ -226,9 +226,11 @@ while {[llength $loads] > $scan_fanout} {
   set next {}
   set group 0
   foreach cluster [clusters $loads $scan_fanout] {
+    # buffers and their nets take different names, since a netlist reader refuses a cell and a
+    # net of one name
     set name "scan_en_tree_${level}_$group"
     set buffer [odb::dbInst_create $block $scan_buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     [$buffer findITerm Y] connect $net
     set x 0
     set y 0

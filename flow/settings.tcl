@@ -137,6 +137,8 @@ set scan_fanout 24
 
 # placement
 set place_density 0.68
+set port_buffer BUFx4_ASAP7_75t_L
+set clock_ports {clk reg_clk}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* DFF*}
 set utilization_limit 0.72
 

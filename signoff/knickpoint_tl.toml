@@ -68,3 +68,8 @@ reason = "in scan shift test_mode bypasses the reset synchronizers, and the test
 what = "unread_input"
 names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no writable register field lies above bit 15; counters are cleared by any write"
+
+[[allow]]
+what = "unread_input"
+names = ["lrx_flit[20]", "lrx_flit[21]", "lrx_flit[22]", "lrx_flit[23]", "lrx_flit[24]", "lrx_flit[25]", "lrx_flit[26]", "lrx_flit[27]", "lrx_flit[28]", "lrx_flit[29]", "lrx_flit[30]", "lrx_flit[31]", "lrx_flit[32]", "lrx_flit[33]", "lrx_flit[34]", "lrx_flit[35]", "lrx_flit[36]", "lrx_flit[37]", "lrx_flit[38]", "lrx_flit[39]", "lrx_flit[40]", "lrx_flit[41]", "lrx_flit[42]", "lrx_flit[43]", "lrx_flit[44]", "lrx_flit[45]", "lrx_flit[46]", "lrx_flit[47]", "lrx_flit[48]", "lrx_flit[49]", "lrx_flit[50]", "lrx_flit[51]", "lrx_flit[52]", "lrx_flit[53]", "lrx_flit[54]", "lrx_flit[55]", "lrx_flit[56]", "lrx_flit[57]", "lrx_flit[58]", "lrx_flit[59]", "lrx_flit[60]", "lrx_flit[61]", "lrx_flit[62]", "lrx_flit[63]"]
+reason = "bits 63:20 of a received flit's header slot are reserved and ignored on receipt"
