@@ -411,7 +411,10 @@ therefore stops the transmit stream, and never deadlocks it.
 Each data header uses one read-line credit and each R slot one response credit.
 The block starts with no credits of either kind and adds what each accepted
 receive header returns. It holds at most 1023 credits of each kind, and credits
-returned beyond that are lost.
+returned beyond that are lost. Credits returned by a flit transferred on ``lrx``
+in cycle 0 count for flits started from cycle 3 on, and a flit started in cycle
+3 is valid on ``ltx`` in cycle 5 unless earlier flits still wait for
+``ltx_ready``.
 
 Ordering
 ~~~~~~~~
