@@ -79,7 +79,8 @@ proc remove_idle_buffers {} {
   while {$again} {
     set again 0
     foreach inst [[ord::get_db_block] getInsts] {
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [[$inst findITerm Y] getSigType] eq "CLOCK"} {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [[$inst findITerm Y] getSigType] eq "CLOCK" || \
+          [$inst isDoNotTouch]} {
         continue
       }
       set output [[$inst findITerm Y] getNet]
@@ -186,7 +187,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set before [leaf_changes $flops]
   set order [settle_tail [leaf_order $flops]]
 
-  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  # the chain keeps the net that fed its first flop, behind the scan input's port buffer
+  set previous [[[lindex $flops 0] findITerm SI] getNet]
   foreach inst $order {
     [$inst findITerm SI] disconnect
   }

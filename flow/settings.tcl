@@ -107,12 +107,12 @@ set tap_distance 25
 # power grid
 # VDD and VSS straps alternate on M9 at half the pitch. a pitch of 6.4 um puts a strap of each net
 # over every macro (the register files are 8.36 um wide) and under every 16 um bump pad. M8 has a
-# narrow strap along the middle of every row, the nets alternating row by row. at 0.4 ohm a square
-# on M8 and M9 the mesh is 1.6 ohm a square along y and 2.7 along x, which at 2 W/mm2 and each
-# rail's bumps 50 um apart drops about 2 mV. the rails, fed every 6.4 um, add well under 1 mV.
-# the limit is 21 mV (3% of 0.7 V).
+# strap along the middle of every row, the nets alternating row by row. at 0.4 ohm a square on M8
+# and M9 the mesh is 1.6 ohm a square along y and 1.35 along x. with 0.08 um M8 straps (2.7 ohm a
+# square along x) the drop analysis of run route-9 read up to 25 mV at the cells against the
+# 21 mV limit (3% of 0.7 V) at the workload's 3.7 W/mm2, so the M8 straps are twice as wide.
 set rail_width 0.018
-set m8_width 0.08
+set m8_width 0.16
 set m9_width 1.6
 set m9_pitch 6.4
 set m9_offset 1.0
@@ -130,7 +130,7 @@ set scan_flop_map {
   DFFHQNx2_ASAP7_75t_* SDFHx2_ASAP7_75t_
   DFFHQNx3_ASAP7_75t_* SDFHx3_ASAP7_75t_
 }
-set reset_sync_pattern {*u_core_reset.* *u_port_reset.* *u_port_core_reset.*}
+set reset_sync_pattern {*u_core_reset[./]* *u_port_reset[./]* *u_port_core_reset[./]*}
 set sync_first_stage_pattern *_sync.stage1*
 set scan_buffer BUFx4_ASAP7_75t_L
 set scan_fanout 24
