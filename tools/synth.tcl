@@ -20,11 +20,6 @@ foreach file [lsort [glob rtl/*.sv]] {
     lappend sources $file
   }
 }
-# The reset synchronizers keep their borders, so that the test-mode bypass stays one mux at
-# their output. Flattened, it was folded into the reset logic of the flops behind it, and the
-# raw reset then reached those flops through gates that case analysis alone does not cut.
-set_keep_hierarchy -ports reset_sync
-
 read_rtl -top knickpoint_tl -parameter HEADER_LANES=$lanes $sources
 
 # Registers that are constant or equal from reset on stay, because the sign-off register
@@ -37,8 +32,10 @@ set_design_rules -same_polarity
 # constraints
 read_sdc -read_dir /opt/signoff constraints/knickpoint_tl_func.sdc
 
-# the wrappers' clock gates stay, also those whose enable is constant
+# the wrappers' clock gates stay, also those whose enable is constant, and so do the reset
+# synchronizers' bypass gates
 set_dont_touch [get_cells *.u_icg]
+set_dont_touch [get_cells *.u_bypass]
 
 synthesize -stages $out/stages
 
