@@ -14,6 +14,13 @@ read_sdc $sdc_file
 
 set block [ord::get_db_block]
 
+# the reset synchronizers' bypass gates keep their form through repair
+foreach inst [$block getInsts] {
+  if {[string match *u_bypass [string map {\\ {}} [$inst getName]]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
 }

@@ -15,10 +15,10 @@ source $rc_script
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 
-# An input port that meets anything but flops gets a buffer of its own, held against later
-# repair, which otherwise removed some and left ports on logic (run route-8). Ports that reach
-# only flops keep their direct wiring, so the crossing's inputs still land straight on their
-# fixed flops.
+# Every input port but the clocks gets a buffer of its own, held against later repair, which
+# otherwise removed some and put logic on others (runs route-8 and route-9). Ports that reach
+# only fixed flops keep their direct wiring, so the crossing's inputs still land straight on
+# their flops.
 set port_buffer_master [[ord::get_db] findMaster $port_buffer]
 set buffered 0
 foreach bterm [$block getBTerms] {
@@ -30,7 +30,7 @@ foreach bterm [$block getBTerms] {
   set meets_logic 0
   foreach term [$net getITerms] {
     set master [[$term getInst] getMaster]
-    if {[[$term getInst] findITerm CLK] eq "NULL"} {
+    if {[[$term getInst] getPlacementStatus] ne "FIRM"} {
       set meets_logic 1
     }
   }
@@ -41,8 +41,11 @@ foreach bterm [$block getBTerms] {
   set buffer [odb::dbInst_create $block $port_buffer_master "${name}_port_buffer"]
   set inner [odb::dbNet_create $block "${name}_port"]
   foreach term [$net getITerms] {
+    set held [[$term getInst] isDoNotTouch]
+    [$term getInst] setDoNotTouch 0
     $term disconnect
     $term connect $inner
+    [$term getInst] setDoNotTouch $held
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $inner

@@ -107,12 +107,13 @@ set tap_distance 25
 # power grid
 # VDD and VSS straps alternate on M9 at half the pitch. a pitch of 6.4 um puts a strap of each net
 # over every macro (the register files are 8.36 um wide) and under every 16 um bump pad. M8 has a
-# strap along the middle of every row, the nets alternating row by row. at 0.4 ohm a square on M8
-# and M9 the mesh is 1.6 ohm a square along y and 1.35 along x. with 0.08 um M8 straps (2.7 ohm a
-# square along x) the drop analysis of run route-9 read up to 25 mV at the cells against the
-# 21 mV limit (3% of 0.7 V) at the workload's 3.7 W/mm2, so the M8 straps are twice as wide.
+# narrow strap along the middle of every row, the nets alternating row by row. at 0.4 ohm a square
+# on M8 and M9 the mesh is 1.6 ohm a square along y and 2.7 along x. the drop analysis of run
+# route-9 read up to 25 mV at the cells against the 21 mV limit (3% of 0.7 V) at the workload's
+# 3.7 W/mm2. straps of 0.16 um took that to 21.6 mV in run route-11, but broke the M8 spacing
+# rule of the deck, so they stay at 0.08 um and the drop is open.
 set rail_width 0.018
-set m8_width 0.16
+set m8_width 0.08
 set m9_width 1.6
 set m9_pitch 6.4
 set m9_offset 1.0
@@ -137,7 +138,7 @@ set scan_fanout 24
 
 # placement
 set place_density 0.68
-set port_buffer BUFx4_ASAP7_75t_L
+set port_buffer BUFx12f_ASAP7_75t_L
 set clock_ports {clk reg_clk}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* DFF*}
 set utilization_limit 0.72

@@ -19,6 +19,19 @@ module reset_sync (
     end
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // The bypass is a kit AND-OR cell, so that it stays one gate whose select case analysis can
+  // hold. A synthesized mux took the glitch-free form with a consensus term, through which a
+  // gate-by-gate search finds the raw reset even with test_mode held low.
+  logic test_mode_n;
+
+  assign test_mode_n = !test_mode;
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (test_mode_n),
+    .B2 (stage2),
+    .Y  (rst_out_n)
+  );
 
 endmodule
