@@ -13,12 +13,22 @@ proc shift_pin {name dx} {
   $bpin setPlacementStatus PLACED
 }
 
+# the flop behind a crossing input, also behind buffers that repair put on the way
 proc first_stage {bit} {
-  foreach iterm [[[[ord::get_db_block] findBTerm "pt_in\[$bit\]"] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "D"} {
-      return [$iterm getInst]
+  set nets [list [[[ord::get_db_block] findBTerm "pt_in\[$bit\]"] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        return $inst
+      }
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
     }
   }
+  error "no flop behind pt_in\[$bit\]"
 }
 
 # pt_out[7] two M7 tracks east of pt_in[7]
