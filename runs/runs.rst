@@ -3,8 +3,11 @@ Runs
 
 One row for each layout run that decided something. Slack is setup at SS with
 placement parasitics and ideal clocks, from the placed timing report, until the
-clock tree is built. Hold is not judged before the clock tree. Area is the
-placed design area including the 17,621 um2 of macros.
+clock tree is built. Hold is not judged before the clock tree. From the clock
+tree on, WNS and hold are the flow's own figures at the last stage reached, over
+the slow (SS) and fast (FF) corners. Overflow is the global route's after
+repair, DRC the router's markers left. Area is the design area including the
+17,621 um2 of macros.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +62,113 @@ placed design area including the 17,621 um2 of macros.
      - not run
      - 31,922
      - placement_first.rst
+   * - route-1
+     - c6afc5a
+     - clock tree repair (outline 272 x 181 um)
+     - +6.0
+     - 0.0
+     - +5.2
+     - not run
+     - not run
+     - 32,881
+     - route_first.rst
+   * - route-2
+     - c6afc5a
+     - global route (outline 281.88 x 187.92 um)
+     - +15.4
+     - 0.0
+     - +5.1
+     - 2,613
+     - not run
+     - 33,151
+     - route_first.rst
+   * - route-3
+     - c6afc5a
+     - global route
+     - -3.9
+     - -0.014
+     - +5.1
+     - 1,161 before repair
+     - not run
+     - 32,922
+     - route_first.rst
+   * - route-4
+     - c6afc5a
+     - detailed route (trial)
+     - +15.7
+     - 0.0
+     - +2.4
+     - 281
+     - 160
+     - 32,925
+     - route_first.rst
+   * - route-5
+     - c6afc5a
+     - detailed route
+     - +14.1
+     - 0.0
+     - +4.6
+     - 43
+     - 292
+     - about 33,000
+     - route_first.rst
+   * - route-6
+     - c6afc5a
+     - detailed route
+     - not kept
+     - not kept
+     - not kept
+     - 26
+     - 1,555
+     - 33,024
+     - route_first.rst
+   * - route-7
+     - c6afc5a
+     - detailed route, GDS, first whole sign-off
+     - +20.8
+     - 0.0
+     - +7.1
+     - 30
+     - 0
+     - 33,063
+     - route_first.rst
+   * - route-8
+     - c6afc5a
+     - detailed route; partial sign-off (function, netlist, electrical, power, drop)
+     - +22.8
+     - 0.0
+     - +2.9
+     - 41
+     - 0
+     - 33,063 (about)
+     - signoff_first.rst
+   * - route-9
+     - c6afc5a
+     - detailed route; partial sign-off (electrical, drop)
+     - +30.7
+     - 0.0
+     - +2.6
+     - not kept
+     - 0
+     - not kept
+     - signoff_first.rst
+   * - route-11
+     - c6afc5a
+     - detailed route, GDS, whole sign-off
+     - +12.2
+     - 0.0
+     - +6.3
+     - 32
+     - 0
+     - 32,865 after the clock tree
+     - signoff_first.rst
+   * - route-12
+     - 0ec21e7 (reset bypass gate)
+     - detailed route, GDS, whole sign-off
+     - +26.7
+     - 0.0
+     - +2.6
+     - 35
+     - 0
+     - 33,131 after the clock tree
+     - signoff_first.rst
