@@ -126,7 +126,9 @@ Route-12 has the AO22 bypass gate, BUFx12f port buffers and 0.08 um M8 straps.
 
    PASS  crossings    8 of 8 items passed
    PASS  drc          3 of 3 items passed
-   PASS  slack        42 of 42 items passed
+   SIGNOFF FAIL knickpoint_tl (not signed off): 26 passed; failed: ir, electrical
+   PASS  slack        42 of 42 items passed     setup_slack_ns 0.022967, hold_slack_ns 0.005188
+   PASS  power        power_mw 201.228
    FAIL  electrical   slew/func/SS: 9 pins over; worst rebuffer14/A 0.339 ns (at most 0.32),
                       u_pack.u_stream.g_entry[2].u_gate.u_icg/SE 0.3367 ns (at most 0.32)
    FAIL  ir           drop/VDD: 34.055 % (at most 3), 238 mV at u_cmd_table.g_bank[3] ...
@@ -138,4 +140,6 @@ the scan enable tree of the scan stage takes in only the flops' SE pins, and the
 318 clock gates hang on the port's own net behind its held buffer. The next
 step is a tree that takes in the clock gates too. The cells'
 worst drop is 26.9 mV with the 0.08 um M8 straps, and the register files' 238
-mV did not move. Both misses stand in signoff/pending with these figures.
+mV did not move. Both misses stand in signoff/pending with these figures; the run began before
+the pending rows were written, so it ended FAIL rather than OPEN. Its figures
+are recorded in runs/signoff.csv.
