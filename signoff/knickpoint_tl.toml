@@ -17,14 +17,23 @@ sdc = ["constraints/knickpoint_tl_shift.sdc"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
+# the kit view without its power groups (scripts/macro_views.py): the analysis counts the
+# specification's power.macro_mw alone; the view is typical only and serves every corner
+lib = { slow = "build/macros/fakeram7_64x256.lib", typical = "build/macros/fakeram7_64x256.lib", fast = "build/macros/fakeram7_64x256.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+# the kit view without its power groups (scripts/macro_views.py): the analysis counts the
+# specification's power.macro_mw alone; the view is typical only and serves every corner
+lib = { slow = "build/macros/fakeregfile_128x64.lib", typical = "build/macros/fakeregfile_128x64.lib", fast = "build/macros/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
+# the kit view without its power groups (scripts/macro_views.py): the analysis counts the
+# specification's power.macro_mw alone; the view is typical only and serves every corner
+lib = { slow = "build/macros/fakeregfile_64x64.lib", typical = "build/macros/fakeregfile_64x64.lib", fast = "build/macros/fakeregfile_64x64.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
