@@ -12,6 +12,7 @@ SIM := poppy sim
 SIM_FLAGS := --threads $(THREADS) --build-threads $(THREADS)
 EQUIV := eqcheck
 EQUIV_FLAGS := --threads $(THREADS)
+PNR_HOOKS := tools/pnr_hooks.tcl
 
 # slow corner Liberty, uncompressed under the build folder
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
