@@ -7,6 +7,9 @@ BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 SYNTH_NETLIST ?= $(BUILD)/syn/knickpoint_tl_synth.v
 FUNC_SDC ?= constraints/knickpoint_tl_func.sdc
+# a file of the router's own steps, which the tool set gives
+PNR_HOOKS ?=
+export PNR_HOOKS
 
 PNR_DIR := $(BUILD)/pnr
 PNR_LOGS := $(PNR_DIR)/logs
@@ -69,7 +72,7 @@ $(eval $(call pnr_stage,cts,$(PNR_DIR)/placed.odb $(FUNC_SDC),$(PNR_DIR)/placed.
 $(eval $(call pnr_stage,scan_reorder,$(PNR_DIR)/cts_tree.odb,$(PNR_DIR)/cts_tree.odb,scan_reorder.odb))
 $(eval $(call pnr_stage,cts_repair,$(PNR_DIR)/scan_reorder.odb $(FUNC_SDC),$(PNR_DIR)/scan_reorder.odb,cts.odb))
 $(eval $(call pnr_stage,groute,$(PNR_DIR)/cts.odb $(FUNC_SDC),$(PNR_DIR)/cts.odb,grouted.odb))
-$(eval $(call pnr_stage,route,$(PNR_DIR)/grouted.odb $(FUNC_SDC),$(PNR_DIR)/grouted.odb,routed.odb))
+$(eval $(call pnr_stage,route,$(PNR_DIR)/grouted.odb $(FUNC_SDC) $(PNR_HOOKS),$(PNR_DIR)/grouted.odb,routed.odb))
 $(eval $(call pnr_stage,final,$(PNR_DIR)/routed.odb $(FUNC_SDC),$(PNR_DIR)/routed.odb,final.odb))
 
 # the DEF is written with the last checkpoint

@@ -21,18 +21,23 @@ set_extraction_rules_file $extraction_rules
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 
+# the router's own repair and finishing steps come from a hook file of the tool set
+if {![info exists ::env(PNR_HOOKS)]} {
+  error "route: PNR_HOOKS names no file with the steps repair_extracted_timing, count_route_markers and count_wiring_faults"
+}
+source $::env(PNR_HOOKS)
+
 detailed_route -output_drc $reports_dir/route_drc.rpt -verbose 1
 
 # timing on extracted wires
-repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] \
-  -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin
+repair_extracted_timing $extraction_rules $routed_setup_margin $routed_hold_margin
 
 # fillers, then the last markers
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
-set markers [finish_route]
-set faults [check_wiring]
+set markers [count_route_markers]
+set faults [count_wiring_faults]
 set antennas [check_antennas -report_file $reports_dir/antenna.rpt]
 
 set stream [open $reports_dir/route_summary.rpt w]
