@@ -33,7 +33,11 @@ global_route -congestion_iterations 100 -congestion_report_file $reports_dir/con
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+# The test pins are held by case analysis, so their nets have no timing arcs and the slew
+# repair would pass them by. They are freed for the slew and load repair alone.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -60,7 +60,11 @@ puts "input ports given a buffer: $buffered"
 detailed_placement
 
 estimate_parasitics -placement
+# The test pins are held by case analysis, so their nets have no timing arcs and the slew
+# repair would pass them by. They are freed for the slew and load repair alone.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # setup repair on placement parasitics; hold waits for the clock tree
 estimate_parasitics -placement

@@ -220,6 +220,54 @@ set loads {}
 foreach inst $on_chains {
   lappend loads [concat [centre $inst] [list [$inst findITerm SE]]]
 }
+# placement buffers the clock gates' test enables on scan_en with inverter chains. the chains
+# are taken out and their leaf pins join the tree, so that the port's buffer drives only the
+# tree's top level
+proc enable_leaves {net inverted} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      lappend ::enable_repeaters $inst
+      set next [expr {[string match INV* $master] ? !$inverted : $inverted}]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set leaves [concat $leaves [enable_leaves [$output getNet] $next]]
+        }
+      }
+    } elseif {$inverted} {
+      error "scan_en reaches [$inst getName]/[[$iterm getMTerm] getName] inverted"
+    } else {
+      lappend leaves $iterm
+    }
+  }
+  return $leaves
+}
+
+set enable_repeaters {}
+set gate_leaves [enable_leaves $enable_net 0]
+foreach inst $enable_repeaters {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+foreach iterm $gate_leaves {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  lappend loads [concat [centre [$iterm getInst]] [list $iterm]]
+}
+set gate_loads [llength $gate_leaves]
+puts "scan_en tree: [llength $enable_repeaters] placement repeaters taken out"
+puts "scan_en tree: [llength $on_chains] flop loads and $gate_loads other loads"
 set level 0
 set buffers 0
 while {[llength $loads] > $scan_fanout} {
