@@ -174,7 +174,7 @@ set pin_track_pitch 0.048
 set pin_track_offset 0.012
 
 proc bank_x {wanted width orient direction} {
-  global stripe_step strap_phase m9_width pin_track_pitch pin_track_offset pin_strap_clearance \
+  global stripe_step strap_phase pin_track_pitch pin_track_offset pin_strap_clearance \
     pin_track_phase
   set pin_offset [expr {$orient eq "R0" ? 0.012 : $width - 0.012}]
   set first [expr {round(($wanted + $pin_offset - $pin_track_offset) / $pin_track_pitch)}]
@@ -186,7 +186,7 @@ proc bank_x {wanted width orient direction} {
       continue
     }
     set strap [expr {($pin - $strap_phase) / $stripe_step}]
-    set distance [expr {abs($strap - round($strap)) * $stripe_step - $m9_width / 2}]
+    set distance [expr {abs($strap - round($strap)) * $stripe_step}]
     if {$distance < $pin_strap_clearance} {
       continue
     }

@@ -81,9 +81,10 @@ set table_banks {fakeregfile_128x64 *u_cmd_table*}
 set pin_channel 10.0
 set macro_y_step 0.048
 set macro_halo {1.08 0.54}
-# command table bank pins: place in M5 track pitches and least clearance to an M9 strap
+# command table bank pins: place in M5 track pitches, and least distance from an M9 strap's centre
+# line, where the stacks to the rails stand
 set pin_track_phase 0.5
-set pin_strap_clearance 0.7
+set pin_strap_clearance 1.5
 
 # floorplan: crossing column, from the die's west edge
 set column {106.0 166.0}
@@ -107,13 +108,12 @@ set tap_distance 25
 # power grid
 # VDD and VSS straps alternate on M9 at half the pitch. a pitch of 6.4 um puts a strap of each net
 # over every macro (the register files are 8.36 um wide) and under every 16 um bump pad. M8 has a
-# narrow strap along the middle of every row, the nets alternating row by row. at 0.4 ohm a square
-# on M8 and M9 the mesh is 1.6 ohm a square along y and 2.7 along x. the drop analysis of run
-# route-9 read up to 25 mV at the cells against the 21 mV limit (3% of 0.7 V) at the workload's
-# 3.7 W/mm2. straps of 0.16 um took that to 21.6 mV in run route-11, but broke the M8 spacing
-# rule of the deck, so they stay at 0.08 um and the drop is open.
+# strap along the middle of every row, the nets alternating row by row. the M8 straps are as wide
+# as the 40 nm stack pads at the row edges allow (43 nm apart), since 0.16 um broke M8.S.1 there
+# in run route-11. wider M9 straps widen the stacks to the rails beside the command table's pin
+# columns, which the router could then not reach (46 markers at 1.92 um).
 set rail_width 0.018
-set m8_width 0.08
+set m8_width 0.14
 set m9_width 1.6
 set m9_pitch 6.4
 set m9_offset 1.0
@@ -164,11 +164,13 @@ set macro_clock_stub_delay 0.3
 # M7 have no cell pins to reach and keep no reserve, and M4 keeps less.
 set layer_adjustment 0.25
 set layer_adjustments {M2 0.30 M4 0.15 M5 0.20 M6 0.0 M7 0.0}
-set setup_margin 5
+# the kit update adds wire capacitance that resizing must absorb, so setup is repaired to a
+# margin of about 20 ps at the slow corner
+set setup_margin 20
 
 # detailed route
 set extraction_rules $platform_dir/rcx_patterns.rules
-set routed_setup_margin 0
+set routed_setup_margin 15
 set routed_hold_margin 2
 # each threshold's own fillers, since a gap takes the implant of the cells beside it
 set filler_cells {DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
