@@ -1,0 +1,91 @@
+Extraction Rules for OpenRCX
+
+DIAGMODEL ON
+
+LayerCount 9
+DensityRate 1  0
+
+DensityModel 0
+
+Metal 1 OVER
+WIDTH Table 1 entries:  0.018
+
+Metal 1 OVER 0
+DIST count 2 width 0.018
+0.018 9.49676e-05 1.51331e-05 0.0156435
+0.036 5.54237e-05 1.71262e-05 0.0156435
+END DIST
+
+Metal 2 OVER
+WIDTH Table 1 entries:  0.018
+
+Metal 2 OVER 0
+DIST count 2 width 0.018
+0.018 9.49676e-05 1.51331e-05 0.0156435
+0.036 5.54237e-05 1.71262e-05 0.0156435
+END DIST
+
+Metal 3 OVER
+WIDTH Table 1 entries:  0.018
+
+Metal 3 OVER 0
+DIST count 2 width 0.018
+0.018 9.49676e-05 1.51331e-05 0.0156435
+0.036 5.54237e-05 1.71262e-05 0.0156435
+END DIST
+
+Metal 4 OVER
+WIDTH Table 1 entries:  0.018
+
+Metal 4 OVER 0
+DIST count 2 width 0.018
+0.018 9.49676e-05 1.51331e-05 0.0156435
+0.036 5.54237e-05 1.71262e-05 0.0156435
+END DIST
+
+Metal 5 OVER
+WIDTH Table 1 entries:  0.018
+
+Metal 5 OVER 0
+DIST count 2 width 0.018
+0.018 9.49676e-05 0.0156435
+0.036 5.54237e-05 1.71262e-05 0.0156435
+END DIST
+
+Metal 6 OVER
+WIDTH Table 1 entries:  0.018
+
+Metal 6 OVER 0
+DIST count 2 width 0.018
+0.018 9.49676e-05 1.51331e-05 0.0156435
+0.036 5.54237e-05 1.71262e-05 0.0156435
+END DIST
+
+Metal 7 OVER
+WIDTH Table 1 entries:  0.018
+
+Metal 7 OVER 0
+DIST count 2 width 0.018
+0.018 9.49676e-05 1.51331e-05 0.0156435
+0.036 5.54237e-05 1.71262e-05 0.0156435
+END DIST
+
+Metal 8 OVER
+WIDTH Table 1 entries:  0.018
+
+Metal 8 OVER 0
+DIST count 2 width 0.018
+0.018 9.49676e-05 1.51331e-05 0.0156435
+0.036 5.54237e-05 1.71262e-05 0.0156435
+END DIST
+
+Metal 9 OVER
+WIDTH Table 1 entries:  0.018
+
+Metal 9 OVER 0
+DIST count 2 width 0.018
+0.018 9.49676e-05 1.51331e-05 0.0156435
+0.036 5.54237e-05 1.71262e-05 0.0156435
+END DIST
+
+END DensityModel 0
