@@ -1,0 +1,5 @@
+create_clock -name clk -period 740.7000 [get_ports {clk}]
+set_propagated_clock [get_clocks {clk}]
+set_input_delay 567.8771 -clock [get_clocks {clk}] -max -add_delay [get_ports {lrx_valid}]
+set_output_delay 32.1229 -clock [get_clocks {clk}] -max -add_delay [get_ports {ltx_valid}]
+set_input_delay 300.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_rdb.line_data[0]$_DFF_P_/CLK}] [get_ports {lrx_flit[0]}]
