@@ -12,14 +12,18 @@ include tools/tools.mk
 include tools/equiv.mk
 include tools/poppy.mk
 include tools/netsim.mk
+include tools/eco.mk
 include tb/tb.mk
 include model/model.mk
 include flow/flow.mk
 REPORT_SPEF ?= $(BUILD)/pnr/final.spef
 include flow/reports.mk
+include flow/views.mk
+include eco/kit.mk
+include eco/eco.mk
 
 .PHONY: help ci signoff-bench signoff-mutants signoff-coverage early slack-gate slack-gate-selftest \
-        route-gate route-gate-selftest equiv-placed equiv-final signoff signoff-run power-sources
+        route-gate route-gate-selftest macro-views macro-views-selftest equiv-placed equiv-final signoff signoff-run power-sources power-sources-check
 
 help:
 	@echo "make ci              checks run on every landing"
@@ -32,18 +36,33 @@ help:
 	@echo "make gds             the routed layout merged with the cell layouts"
 	@echo "make signoff         every result from a clean checkout, then the whole sign-off"
 
+# the macros' Liberty views without power groups, which the sign-off reads: it counts each
+# macro at the specification's power.macro_mw alone
+MACRO_NAMES := fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64
+MACRO_VIEWS := $(foreach macro,$(MACRO_NAMES),$(BUILD)/macros/$(macro).lib)
+
+macro-views: $(MACRO_VIEWS)
+
+$(BUILD)/macros/%.lib: $(KIT_LIB)/%.lib scripts/macro_views.py
+	@mkdir -p $(@D)
+	python3 scripts/macro_views.py $< $@
+
+macro-views-selftest:
+	! python3 scripts/macro_views.py tests/cases/macro_view_unclosed.lib $(BUILD)/macros/unclosed.lib
+	! python3 scripts/macro_views.py tests/cases/macro_view_no_power.lib $(BUILD)/macros/no_power.lib
+
 # sign-off's function checks that need only the sources
-signoff-bench:
+signoff-bench: $(MACRO_VIEWS)
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-signoff-mutants:
+signoff-mutants: $(MACRO_VIEWS)
 	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
 
-signoff-coverage:
+signoff-coverage: $(MACRO_VIEWS)
 	signoff run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
 
 # constraints and taps of the placed design in every mode and corner
-early: $(PLACED_DEF)
+early: $(PLACED_DEF) $(MACRO_VIEWS)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # negative placed slack passes only while signoff/pending lists it
@@ -90,21 +109,64 @@ POWER_SOURCES := signoff/knickpoint_tl.power.toml
 power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py $(FINAL_DEF) 50 16 4 $(POWER_SOURCES)
 
-# every result from a clean build, the project's own checks, then the whole sign-off; the first
-# failure stops it
+# every result from a clean build, then the project's checks and the whole sign-off, first of the
+# frozen design and then of the ECO. a build step that fails stops its part, since later steps
+# need its files; every check runs whatever the others gave, and the target fails at the end
+# unless each passed and both sign-offs say SIGNOFF PASS
+SIGNOFF_BUILD_STEPS := synth place route gds layout-picture layout-picture-small macro-views
+SIGNOFF_CHECKS := check-floorplan slack-gate early route-gate equiv-final scan-shift scan-shift-selftest \
+                  four-state four-state-selftest layout-reports layout-reports-selftest macro-views-selftest \
+                  power-sources-check
+ECO_BUILD_STEPS := kit-update eco views
+ECO_CHECKS := kit-update-selftest eco-checks eco-checks-selftest eco-route-gate eco-layout-reports \
+              equiv-eco pin-order-check pin-order-selftest standalone-sdc-selftest
+ECO_CONFIG := signoff/knickpoint_tl_eco.toml
+
 signoff:
-	rm -rf $(BUILD)/syn $(BUILD)/pnr $(BUILD)/equiv $(BUILD)/netsim
+	rm -rf $(BUILD)/syn $(BUILD)/pnr $(BUILD)/equiv $(BUILD)/netsim $(BUILD)/macros $(BUILD)/kit \
+	  $(BUILD)/eco $(BUILD)/views
 	$(MAKE) --no-print-directory signoff-run
 
 signoff-run:
-	@set -e; for step in synth place check-floorplan slack-gate early route route-gate gds layout-picture \
-	    equiv-final scan-shift scan-shift-selftest four-state four-state-selftest layout-reports \
-	    layout-reports-selftest; do \
-	  echo "== make $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "signoff: stopped at make $$step"; exit 1; }; \
-	done
+	@failed=""; \
+	run_steps() { for step in "$$@"; do echo "== make $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: the build stopped at make $$step"; return 1; }; done; }; \
+	run_checks() { for check in "$$@"; do echo "== make $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; }; \
+	run_signoff() { echo "== signoff run $$1"; \
+	  signoff run $$1 --out $(SIGNOFF_OUT)/$$2 | tee $(BUILD)/signoff_$$2.log || true; \
+	  tail -1 $(BUILD)/signoff_$$2.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff:$$2"; }; \
+	run_steps $(SIGNOFF_BUILD_STEPS) || exit 1; \
+	run_checks $(SIGNOFF_CHECKS); \
+	run_signoff $(CONFIG) knickpoint_tl; \
+	if run_steps $(ECO_BUILD_STEPS); then \
+	  run_checks $(ECO_CHECKS); \
+	  run_signoff $(ECO_CONFIG) knickpoint_tl_eco; \
+	else \
+	  failed="$$failed eco-build"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed and both sign-offs say SIGNOFF PASS"
+
+# the ECO's routed timing at both corners, router markers, opens and antennas
+eco-route-gate: $(ECO_DEF)
+	python3 scripts/slack_gate.py $(ECO_DIR)/reports/final_timing.rpt eco_setup_slack $(PENDING) max
+	python3 scripts/slack_gate.py $(ECO_DIR)/reports/final_timing.rpt eco_hold_slack $(PENDING) min
+	python3 scripts/count_gate.py $(ECO_DIR)/reports/route_summary.rpt eco_router_violations $(PENDING)
+	python3 scripts/count_gate.py $(ECO_DIR)/reports/route_summary.rpt eco_wiring_faults $(PENDING)
+	python3 scripts/count_gate.py $(ECO_DIR)/reports/route_summary.rpt eco_antenna_violations $(PENDING)
+
+# the project's layout reports on the ECO database, with its own parasitics
+eco-layout-reports: $(ECO_DEF)
+	$(MAKE) --no-print-directory layout-reports REPORT_DEF=$(ECO_DEF) REPORT_SPEF=$(ECO_DIR)/final.spef \
+	  REPORT_DIR=$(ECO_DIR)/reports
+
+# the ECO's netlist against the RTL
+equiv-eco: $(ECO_DEF)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_DIR)/final.v
+
+# the drop analysis's feed points must be those of the final layout's bumps
+power-sources-check: $(FINAL_DEF)
 	python3 scripts/power_sources.py $(FINAL_DEF) 50 16 4 $(BUILD)/power_sources.toml
 	@cmp -s $(BUILD)/power_sources.toml $(POWER_SOURCES) \
-	  || { echo "signoff: $(POWER_SOURCES) differs from the final layout's bumps: run make power-sources"; exit 1; }
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/knickpoint_tl \
-	  || { echo "signoff: the sign-off command failed, see $(SIGNOFF_OUT)/knickpoint_tl/report.json"; exit 1; }
+	  || { echo "power-sources-check: $(POWER_SOURCES) differs from the final layout's bumps: run make power-sources"; exit 1; }

@@ -99,6 +99,20 @@ $(PNR_LOGS):
 
 FORCE:
 
+# the README's picture: cell density, macros and pins, without wires
+SMALL_PICTURE := runs/layout_small.png
+PICTURE_DIR := $(BUILD)/picture
+
+.PHONY: layout-picture-small
+
+layout-picture-small: $(SMALL_PICTURE)
+
+$(SMALL_PICTURE): flow/picture_small.py $(FINAL_DEF)
+	@mkdir -p $(@D) $(PICTURE_DIR)
+	$(KLAYOUT_PYTHON) flow/picture_small.py $(FINAL_DEF) $@ $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) \
+	  > $(PICTURE_DIR)/layout_small.log 2>&1 || { tail -20 $(PICTURE_DIR)/layout_small.log; exit 1; }
+	@tail -1 $(PICTURE_DIR)/layout_small.log
+
 place-picture: $(PLACED_PICTURE)
 
 $(PLACED_PICTURE): flow/picture.tcl $(PLACED_DEF)
