@@ -260,6 +260,15 @@ chains. The reset synchronizer flops are not, and no chain ends on a
 synchronizer's first stage. ASAP7's scan flop has only an inverted output, so
 chains invert, and the scan shift simulation accounts for it.
 
+The scan enable reaches every scan flop and the test enable of every clock gate
+through one buffer tree of BUFx4 cells, at most 24 loads to a buffer, split by
+location level by level (910 buffers in three levels). Placement buffers the
+clock gates' test enables with inverter chains of its own, which the scan
+stitch takes out before it builds the tree. Because ``scan_en`` and
+``test_mode`` are held by case analysis in the functional constraints, their
+nets have no timing arcs, so the flow lifts that case analysis for its slew and
+load repair.
+
 Once the clock tree is built, each chain keeps its flops but is stitched again
 leaf by leaf: the leaves in the order of the chain's strip, and the flops of a
 leaf nearest first. A link between flops of one leaf needs no hold buffer,
@@ -312,7 +321,9 @@ blocks the channel's wires (run route-2). The banks' power rails are M4 bars
 across their width, and the router could not reach their pins where an M9
 strap's via stack stood near the pin edge or where the pins lay on an M5 track.
 Each bank is therefore placed with its pin column half way between two M5
-tracks and at least 0.7 um clear of every M9 strap (run route-7).
+tracks and at least 1.5 um from the centre line of every M9 strap, where the
+stacks stand (run route-7). Wider M9 straps widen those stacks, and at 1.92 um
+the router could not reach 46 pin accesses there (run route-13 trial).
 
 Clock tree and power
 --------------------
@@ -342,15 +353,29 @@ access and detailed routing, and none of M6 and M7. Over the macro rows and
 the banks only M5 to M7 are free, so east-west wires there have M6 alone, which
 overflowed with the stock 25% on every layer (run route-3).
 
-Signals use M1 to M7. The grid has M1 and M2 rails, straps on M8 and M9, and via
-stacks to the rails and the macros' M4 pins. The drop analysis feeds each rail
-from bump sites on a 50 um grid, VDD and VSS alternating like a checkerboard,
-each a 16 um pad on the M9 straps, and adds 3 mW for each 64x256 RAM and 1.5 mW
-for each register file. A bump pitch of 50 um is a usual flip-chip pitch, and
-the checkerboard puts a rail's nearest bumps 71 um apart diagonally, so no
-point of the block is more than about 35 um from a pad of each rail. The feed
-points are the M9 straps of the rail under each pad, 4 um apart along each
-strap, and scripts/power_sources.py writes them from the final DEF.
+Signals use M1 to M7. The grid has M1 and M2 rails of 0.018 um, a 0.14 um M8
+strap along the middle of every row (the nets alternating row by row), 1.6 um
+M9 straps at a 6.4 um pitch for each net, and via stacks from M9 to the rails
+and to the macros' M4 pins. The M8 straps are as wide as the 40 nm stack pads
+at the row edges allow with 43 nm between them. The grid builder leaves M8 out
+over every macro, so a macro's M9 straps are fed only where they leave it.
+
+The drop analysis feeds each rail from bump sites on a 50 um grid, VDD and VSS
+alternating like a checkerboard, each a 16 um pad on the M9 straps. A bump
+pitch of 50 um is a usual flip-chip pitch, and the checkerboard puts a rail's
+nearest bumps 71 um apart diagonally, so no point of the block is more than
+about 35 um from a pad of each rail. The feed points are the M9 straps of the
+rail under each pad, 4 um apart along each strap, and scripts/power_sources.py
+writes them from the final DEF.
+
+Each macro counts at the specification's power alone: 3 mW for each 64x256 RAM
+and 1.5 mW for each register file. The kit's Liberty views of the macros state
+a flat energy of 1.345 pJ for every clock edge, which the analysis would add to
+that figure (about 3.6 mW for each clock pin at 1.35 GHz), so the power and
+drop analyses read build-time copies of the views without their power groups,
+written by scripts/macro_views.py with every timing group unchanged. The power
+figure is an estimate, since the macro figures are the specification's and the
+activity comes from a run without cell delays.
 
 Timing budget
 -------------
@@ -455,3 +480,28 @@ register must lie within 30 ps of the mean over its clock's registers, which
 leaves out the macros and the clock gates. Only the slow corner is measured. A
 register on a falling clock edge stops the report, because the design has
 none.
+
+Kit update
+----------
+
+The kit update bans three groups of standard cells and raises wire
+capacitance, and the frozen routed design is carried through it by an ECO
+(doc/eco.rst). The banned groups are derived from the kit's Liberty files:
+
+* every AOI and OAI cell with three input groups, in every threshold. A cell
+  counts when its output function is a flat AND-OR-INVERT or OR-AND-INVERT form
+  of three disjoint groups that cover every input. The nested cells
+  (A2O1A1Ixp33 and its kin) are not counted, because their functions alternate
+  AND and OR over three levels and have no such flat form;
+* the two smallest drive levels of the SLVT buffers and of the SLVT inverters,
+  the drive level being the output pin's ``max_capacitance``, so that cells of
+  one level are banned together;
+* the smallest SLVT scan flop of each family (SDFHx1 and SDFLx1).
+
+Wire capacitance rises by 10% on M1 to M3 and by 6% on M4 to M7, coupling
+included, in the placement RC and in the extraction rules. Resistance, M8, M9
+and the DRC and LVS decks are unchanged. The ECO replaces every banned
+instance, repairs timing only where a path needs it, and keeps every macro,
+port pin and pass-through flop where it stands. Its other changes are held to
+5% of the frozen design's instances. The frozen design closes with about 20 ps
+of setup slack at SS, so that resizing can absorb the added capacitance.
