@@ -93,7 +93,8 @@ route-gate-selftest:
 	! python3 scripts/count_gate.py tests/cases/route_unparsed.rpt router_violations tests/cases/pending_empty
 
 ci: signoff-bench signoff-mutants signoff-coverage place check-floorplan slack-gate early route route-gate \
-    equiv-final equiv-selftest
+    equiv-final equiv-selftest macro-views-selftest kit-update-selftest eco eco-checks eco-route-gate \
+    pin-order-selftest standalone-sdc-selftest
 	@echo "ci: every check passed"
 
 # the last netlists of the flow are proved against the RTL
