@@ -153,9 +153,9 @@ signoff-run:
 eco-route-gate: $(ECO_DEF)
 	python3 scripts/slack_gate.py $(ECO_DIR)/reports/final_timing.rpt eco_setup_slack $(PENDING) max
 	python3 scripts/slack_gate.py $(ECO_DIR)/reports/final_timing.rpt eco_hold_slack $(PENDING) min
-	python3 scripts/count_gate.py $(ECO_DIR)/reports/route_summary.rpt eco_router_violations $(PENDING)
-	python3 scripts/count_gate.py $(ECO_DIR)/reports/route_summary.rpt eco_wiring_faults $(PENDING)
-	python3 scripts/count_gate.py $(ECO_DIR)/reports/route_summary.rpt eco_antenna_violations $(PENDING)
+	python3 scripts/count_gate.py $(ECO_DIR)/reports/route_summary.rpt router_violations $(PENDING)
+	python3 scripts/count_gate.py $(ECO_DIR)/reports/route_summary.rpt wiring_faults $(PENDING)
+	python3 scripts/count_gate.py $(ECO_DIR)/reports/route_summary.rpt antenna_violations $(PENDING)
 
 # the project's layout reports on the ECO database, with its own parasitics
 eco-layout-reports: $(ECO_DEF)

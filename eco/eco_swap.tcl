@@ -173,11 +173,14 @@ proc decompose {inst shape} {
   set orient [$inst getOrient]
   odb::dbInst_destroy $inst
 
+  # the cell and its net take different names, since a netlist reader refuses a cell and a net
+  # of one name
   set inner_name ${name}_eco1
-  if {[$block findInst $inner_name] ne "NULL" || [$block findNet $inner_name] ne "NULL"} {
-    error "$inner_name is taken"
+  set inner_net ${inner_name}_net
+  if {[$block findInst $inner_name] ne "NULL" || [$block findNet $inner_net] ne "NULL"} {
+    error "$inner_name or $inner_net is taken"
   }
-  set nets(h) [odb::dbNet_create $block $inner_name]
+  set nets(h) [odb::dbNet_create $block $inner_net]
   set inner_inst [odb::dbInst_create $block [$::db findMaster [smallest_master [lindex $inner 0] $vt]] $inner_name]
   set output_inst [odb::dbInst_create $block [$::db findMaster [smallest_master [lindex $output 0] $vt]] $name]
   foreach {pin original} [lindex $inner 1] {

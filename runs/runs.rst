@@ -172,3 +172,63 @@ repair, DRC the router's markers left. Area is the design area including the
      - 0
      - 33,131 after the clock tree
      - signoff_first.rst
+   * - route-13a
+     - 0ec21e7, with the first scan enable tree over the flops alone
+     - detailed route (build/pnr, not kept)
+     - +12.8
+     - 0.0
+     - +4.8
+     - 29
+     - 0
+     - 33,303
+     - closure.rst
+   * - route-13b
+     - 0ec21e7
+     - detailed route: 0.14 um M8, 1.92 um M9, tree over the clock gates
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 46
+     - not kept
+     - closure.rst
+   * - route-13c
+     - 0ec21e7
+     - detailed route, GDS; partial sign-off (power, drop, electrical, slack)
+     - +9.5
+     - 0.0
+     - +8.0
+     - not kept
+     - 0
+     - 33,352
+     - closure.rst
+   * - route-13d
+     - 0ec21e7
+     - detailed route with setup margins of 20 and 15 ps
+     - +30.5
+     - 0.0
+     - +6.2
+     - 22
+     - 0
+     - 33,346
+     - closure.rst
+   * - route-13
+     - 0ec21e7 (flow of 5fb6279)
+     - detailed route, GDS, whole sign-off; the frozen design
+     - +22.7
+     - 0.0
+     - +5.5
+     - 43
+     - 0
+     - 33,279
+     - closure.rst
+   * - eco-1
+     - 0ec21e7 (ECO of 9215e3d)
+     - ECO on route-13 under the updated kit, GDS, whole sign-off
+     - +11.2
+     - 0.0
+     - +5.2
+     - incremental
+     - 0
+     - see eco.rst
+     - eco.rst

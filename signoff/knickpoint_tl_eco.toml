@@ -26,10 +26,13 @@ role = "fast"
 lib = ["build/kit/lib/asap7sc7p5t_AO_*_FF_nldm_*.lib", "build/kit/lib/asap7sc7p5t_INVBUF_*_FF_nldm_*.lib", "build/kit/lib/asap7sc7p5t_OA_*_FF_nldm_*.lib", "build/kit/lib/asap7sc7p5t_SIMPLE_*_FF_nldm_*.lib", "build/kit/lib/asap7sc7p5t_SEQ_*_FF_nldm_*.lib"]
 rcx = "build/kit/rcx_patterns.rules"
 
+# placement is left out because legalising the replacements shifted 790 unchanged neighbours by
+# one site, and logic because the three-group AOI cells are rebuilt from two cells each, which
+# changes the gate structure of 1,751 register cones (equiv proves their function)
 [frozen]
 start = "build/pnr/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the ECO replaces the banned cells and repairs timing on the frozen routed database, and keeps its ports, pins and outline"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the ECO replaces the banned cells and repairs timing on the frozen routed database, and keeps its ports, pins, pin order, outline and clock tree"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,176 @@
+Closure of the frozen design
+============================
+
+Run route-12 (commit 0ec21e7) passed every sign-off check but the static drop
+(``ir``) and the slew limit (``electrical``). The RTL was frozen at that
+commit, and no RTL change was made for the closure. Runs route-13a to route-13d
+tried the fixes below on that RTL, and route-13 is the frozen design, with the
+flow of commit 5fb6279. Figures are the sign-off's unless a row says "flow".
+
+Macro power basis
+-----------------
+
+The power check's instances table of route-12 gave each register file 7.28 mW
+of internal power and each 64x256 RAM 3.64 mW, from the flat 1.345 pJ for each
+clock edge in the kit's views, and the sign-off added the specification's
+1.5 mW and 3 mW on top:
+
+.. code-block:: text
+
+   u_cmd_table.g_bank[3].u_bank.u_macro  fakeregfile_128x64  internal 0.007277 W  total 0.007410 W
+   u_pack.u_replay.u_lower.u_macro       fakeram7_64x256     internal 0.003636 W  total 0.003765 W
+   figures: power_mw 201.2, macro_power_mw 139.6
+
+The power and drop analyses now read copies of the three views without their
+power groups (scripts/macro_views.py, built by ``make macro-views``), so each
+macro counts at the specification's figure alone. A run of ``--only
+power,ir,slack`` on the route-12 layout (``build/signoff/basis``) showed the
+timing unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, route-12 layout
+     - kit views
+     - views without power groups
+   * - power (mW)
+     - 201.2
+     - 104.2
+   * - setup and hold slack (ps)
+     - +23.0, +5.2
+     - +23.0, +5.2
+   * - worst drop, register file (mV)
+     - 238
+     - 54.8
+   * - worst drop, cells, VDD and VSS (mV)
+     - 26.9, 31.1
+     - 23.2, 16.1
+
+Static drop
+-----------
+
+The worst cells of the route-12 layout, at 23.2 mV after the power basis was
+corrected, sat east of the north replay RAM, 35 um from the nearest VDD pad. A
+path walk over the analysis's current file, with each wire's resistance from
+its layer and width, summed to 23.1 mV for the worst cell and split it into
+14.9 mV on M9, 4.4 mV on M8, 2.5 mV on the M1 and M2 rails and about 1.4 mV in
+the stacks. M9 was at 1.6 um, M8 at 0.08 um.
+
+* Wider M9 straps of 1.92 um (route-13b) widened the rail stacks beside the
+  command-table pin columns, and the router left 46 markers at the banks' pins,
+  so M9 stayed at 1.6 um.
+* M8 straps of 0.14 um are the widest that keep 43 nm to the 40 nm stack pads at
+  the row edges. The 0.16 um straps of route-11 had 35 nm there, which broke
+  M8.S.1. With 0.14 um the worst cell read 16.4 mV in route-13c and 14.6 mV on
+  VDD and 15.7 mV on VSS in route-13.
+
+The register files' figure is given at one M1 point at each macro's centre,
+where the layout has no supply wire below M4. The current file shows each
+macro's current entering the network at its own 44 M4 pins, beside the stacks
+on the M9 strap over it, and a reconstruction from the same file puts those pin
+nodes at about the same drop as the printed figure, so the figure is taken as
+the pins' drop. The cause is in the grid: the grid builder leaves M8 out over
+every macro and back to the nearest M9 strap outside it, so the straps over
+bank 3 and over the RAM north of it are fed only from the band's M8 below the
+bank. Giving each macro its own M8 straps in its macro grid made the builder
+refuse the macros' stacks and leave their pins unconnected, and it was not
+pursued further. The drop stays open in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-12
+     - route-13
+   * - worst drop, register file, VDD (mV)
+     - 238
+     - 53.7
+   * - worst drop, cells, VDD (mV)
+     - 26.9
+     - 14.6
+   * - worst drop, cells, VSS (mV)
+     - 31.1
+     - 15.7
+
+Slew
+----
+
+In route-12 nine pins missed 320 ps, the worst at 339 ps:
+
+.. code-block:: text
+
+   fail slew/func/SS: 9 pins over; worst rebuffer14/A 0.339 ns (at most 0.32),
+        u_pack.u_stream.g_entry[2].u_gate.u_icg/SE 0.3367 ns (at most 0.32)
+
+Placement had buffered the 318 clock gates' test enables on ``scan_en`` with
+chains of 17 inverters and buffers (rebuffer1 to rebuffer17), whose last nets
+carried the slow edges. The scan stitch now takes those repeaters out and builds
+one tree over the flops and the clock gates (910 BUFx4 cells, three levels). In
+route-13c two pins were still over, the B1 inputs of two reset bypass gates at
+348 ps. They hang on the inverted ``test_mode`` net, which one INVx2 drove over
+250 um to three bypass gates. The functional constraints hold ``test_mode`` by
+case analysis, so the net had no timing arcs and the slew repair passed it by.
+The flow now lifts the case analysis on ``scan_en`` and ``test_mode`` for its
+slew and load repair. Route-13 has no pin over the limit in either mode.
+
+Setup margin
+------------
+
+The flow repaired setup to 5 ps at global route and to 0 ps after detailed
+routing, and route-13c read +9.5 ps in the flow. The kit update adds wire
+capacitance, so the margins are now 20 ps and 15 ps (route-13d, +30.5 ps in the
+flow). Route-13 reads +22.7 ps in the flow and +30.0 ps at the sign-off's SS
+corner in a partial run of its trial copy.
+
+Cells that the kit update bans
+------------------------------
+
+``make kit-counts`` on the route-12 netlist (read before route-13 replaced it)
+and on the route-13 netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - route-12
+     - route-13
+   * - AOI211x1, LVT
+     - 11
+     - 18
+   * - AOI211x1, SLVT
+     - 4
+     - 3
+   * - AOI221x1, LVT
+     - 0
+     - 3
+   * - AOI221x1, SLVT
+     - 2
+     - 2
+   * - BUFx2, SLVT
+     - 81
+     - 114
+   * - BUFx3, SLVT
+     - 422
+     - 463
+   * - INVx1, SLVT
+     - 1,981
+     - 2,335
+   * - SDFHx1, SLVT
+     - 229
+     - 229
+   * - total
+     - 2,730
+     - 3,167
+
+The other three-group AOI and OAI cells, the HB, INVxp33 and INVxp67 cells and
+SDFLx1 have no instance, since the flow's don't-use list excludes every ``xp``
+cell.
+
+Latency goals
+-------------
+
+The locked goals now name ``bench_cmd_latency_cycles`` and
+``bench_rsp_latency_cycles``, the figures that the testbench prints. In
+route-12 the goals check judged the former names ``bench_max_cmd_latency_cycles``
+and ``bench_max_rsp_latency_cycles`` as 6 and 5 cycles (at most 6), which are
+the largest of the printed figures over the runs.
