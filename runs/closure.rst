@@ -174,3 +174,49 @@ The locked goals now name ``bench_cmd_latency_cycles`` and
 route-12 the goals check judged the former names ``bench_max_cmd_latency_cycles``
 and ``bench_max_rsp_latency_cycles`` as 6 and 5 cycles (at most 6), which are
 the largest of the printed figures over the runs.
+
+Route-13, whole run
+-------------------
+
+``signoff run signoff/knickpoint_tl.toml`` on route-13 (build/signoff/knickpoint_tl),
+flow of commit 5fb6279:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed     setup_slack_ns 0.029952, hold_slack_ns 0.006117
+   PASS  clocks       16 of 16 items passed     clock_latency_ns 0.3135, clock_skew_ns 0.0363
+   PASS  power        4 of 4 items passed       power_mw 103.64
+   PASS  equiv, rtl, gatesim, crossings, drc, lvs, routing, placement, size, mutants, coverage
+   FAIL  electrical   fail pending/slew/func/SS: nothing fails under the pending row ... remove the row
+   OPEN  ir           fail drop/VDD: 7.675 % (at most 3), 53.7 mV at u_cmd_table.g_bank[3].u_bank.u_macro
+   FAIL  record       fail power_mw: 103.64, recorded as 201.23 (within 4.02)
+   SIGNOFF FAIL knickpoint_tl (not signed off): 26 passed; failed: electrical, record; open: ir
+
+Both failures are of the records, not of the layout. Every slew item passed,
+and the two slew rows of signoff/pending, which nothing failed under, were
+removed after the run. The record check compares the power with route-12's
+recorded 201.2 mW, measured with the kit's macro power, and the new figure has
+not been recorded with ``--record`` yet. No whole run has been made since, so
+the verdict with the corrected rows is not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-12
+     - route-13
+   * - setup and hold slack (ps)
+     - +23.0, +5.2
+     - +30.0, +6.1
+   * - slew misses
+     - 9 pins, 339 ps worst
+     - none
+   * - power (mW)
+     - 201.2 (kit macro power)
+     - 103.6
+   * - cell area (um2)
+     - 15,589
+     - 15,473
+   * - die area (um2)
+     - 53,990
+     - 53,990
