@@ -1,7 +1,7 @@
 Kit update ECO
 ==============
 
-After the frozen block signed off, the ASAP7 kit was updated. The update bans
+The ASAP7 kit is updated after the RTL freeze of the block. The update bans
 some standard cells and raises wire capacitance, and the block is carried
 through it by an ECO on the frozen routed database. The update is applied at
 build time from the installed kit into ``build/kit``, and no kit file is kept
