@@ -23,7 +23,8 @@ include eco/kit.mk
 include eco/eco.mk
 
 .PHONY: help ci signoff-bench signoff-mutants signoff-coverage early slack-gate slack-gate-selftest \
-        route-gate route-gate-selftest macro-views macro-views-selftest equiv-placed equiv-final signoff signoff-run power-sources power-sources-check
+        route-gate route-gate-selftest macro-views macro-views-selftest equiv-placed equiv-final signoff signoff-run power-sources power-sources-check \
+        macro-drop macro-drop-eco macro-drop-selftest
 
 help:
 	@echo "make ci              checks run on every landing"
@@ -94,7 +95,7 @@ route-gate-selftest:
 
 ci: signoff-bench signoff-mutants signoff-coverage place check-floorplan slack-gate early route route-gate \
     equiv-final equiv-selftest macro-views-selftest kit-update-selftest eco eco-checks eco-route-gate \
-    pin-order-selftest standalone-sdc-selftest
+    pin-order-selftest standalone-sdc-selftest macro-drop-selftest
 	@echo "ci: every check passed"
 
 # the last netlists of the flow are proved against the RTL
@@ -109,6 +110,26 @@ POWER_SOURCES := signoff/knickpoint_tl.power.toml
 
 power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py $(FINAL_DEF) 50 16 4 $(POWER_SOURCES)
+
+# the static drop at each macro's supply pins, estimated from the sign-off's drop analysis
+# (scripts/macro_drop.py says how); it stands in for the analysis's figure at the macros, whose
+# resistor network leaves out the M9 strap at each macro's edge. it reads a whole sign-off's ir folder
+MACRO_DROP_MARGIN := 3.2
+MACRO_DROP = python3 scripts/macro_drop.py $(1) $(2) signoff/knickpoint_tl.limits.toml $(MACRO_DROP_MARGIN) \
+  $(KIT_TECH_LEF) $(KIT_MACRO_LEFS)
+
+macro-drop:
+	$(call MACRO_DROP,$(FINAL_DEF),$(SIGNOFF_OUT)/knickpoint_tl/ir)
+
+macro-drop-eco:
+	$(call MACRO_DROP,$(ECO_DEF),$(SIGNOFF_OUT)/knickpoint_tl_eco/ir)
+
+macro-drop-selftest:
+	python3 scripts/macro_drop.py tests/cases/macro_drop/good/design.def tests/cases/macro_drop/good/ir \
+	  tests/cases/macro_drop/good/limits.toml 3.2 tests/cases/macro_drop/good/case.lef
+	@for case in hot_edge no_strap unparsed; do d=tests/cases/macro_drop/$$case; \
+	  if python3 scripts/macro_drop.py $$d/design.def $$d/ir $$d/limits.toml 3.2 $$d/case.lef; then \
+	    echo "macro-drop-selftest: $$case passed but must fail"; exit 1; fi; done
 
 # every result from a clean build, then the project's checks and the whole sign-off, first of the
 # frozen design and then of the ECO. a build step that fails stops its part, since later steps
@@ -140,9 +161,11 @@ signoff-run:
 	run_steps $(SIGNOFF_BUILD_STEPS) || exit 1; \
 	run_checks $(SIGNOFF_CHECKS); \
 	run_signoff $(CONFIG) knickpoint_tl; \
+	run_checks macro-drop macro-drop-selftest; \
 	if run_steps $(ECO_BUILD_STEPS); then \
 	  run_checks $(ECO_CHECKS); \
 	  run_signoff $(ECO_CONFIG) knickpoint_tl_eco; \
+	  run_checks macro-drop-eco; \
 	else \
 	  failed="$$failed eco-build"; \
 	fi; \

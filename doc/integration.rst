@@ -365,7 +365,8 @@ block has no other supply pin, and the chip connects on M9 alone.
      - 6.4 um for each net
 
 Via stacks join the M9 straps to the M8 straps, the rails and the macros' M4
-supply pins. A macro's M9 straps are fed only where they leave the macro.
+supply pins. The grid builder leaves M8 out over the macros, so a macro's M9
+straps are joined to the rest of the grid where they leave the macro.
 
 The drop analysis assumes flip-chip bumps on a 50 um grid whose first site is
 25 um from the die's south-west corner in x and y, which gives six columns and
@@ -392,8 +393,13 @@ The figures come from the whole sign-off run of route-13, the frozen layout.
    * - worst static drop at a standard cell, VDD and VSS
      - 14.6 mV and 15.7 mV
      - 21 mV
-   * - worst static drop at a command-table register file, VDD and VSS
-     - 53.7 mV and 53.8 mV
+   * - worst static drop at a macro's pins, VDD and VSS, as ``make macro-drop``
+       estimates it
+     - 17.5 mV and 18.3 mV
+     - 21 mV
+   * - worst static drop at a command-table register file, VDD and VSS, as the
+       sign-off's analysis gives it
+     - 53.7 mV and 53.8 mV (open, see below)
      - 21 mV
    * - power at TT with the workload's activity
      - 103.6 mW
@@ -405,11 +411,16 @@ The figures come from the whole sign-off run of route-13, the frozen layout.
      - 10.3 mW
      - none
 
-The drop of a register file is reported at the analysis's node for the macro,
-one M1 point in the macro's middle, where the layout has no M1. The macro's
-current enters the grid at its own M4 pins, and the grid builder leaves M8 out
-over every macro, so the M9 straps over the north-east bank are fed only from
-the band's M8 below it (runs/closure.rst). The power is an
+The sign-off's analysis reports a macro's drop at one M1 point in the macro's
+middle, where the layout has no M1; the macro's current enters its network at
+the macro's own M4 pins. Its resistor network leaves out the M9 strap at each
+macro's edge, where the strap passes from the band onto the macro, and joins
+the strap's piece over the macro only from its far end, so the figure at the
+register files is not the layout's (runs/closure.rst gives the resistors). The
+project's ``make macro-drop`` stands in: the worst drop of the cells at the
+ends of the straps that cross each macro, plus the macro's current along those
+straps fed from one end and through its stacks. It is an estimate, not an
+analysis of the network. The power is an
 estimate, because the macros count at the specification's figures and the
 activity comes from a simulation without cell delays.
 

@@ -68,13 +68,67 @@ The register files' figure is given at one M1 point at each macro's centre,
 where the layout has no supply wire below M4. The current file shows each
 macro's current entering the network at its own 44 M4 pins, beside the stacks
 on the M9 strap over it, and a reconstruction from the same file puts those pin
-nodes at about the same drop as the printed figure, so the figure is taken as
-the pins' drop. The cause is in the grid: the grid builder leaves M8 out over
-every macro and back to the nearest M9 strap outside it, so the straps over
-bank 3 and over the RAM north of it are fed only from the band's M8 below the
-bank. Giving each macro its own M8 straps in its macro grid made the builder
-refuse the macros' stacks and leave their pins unconnected, and it was not
-pursued further. The drop stays open in signoff/pending.
+nodes at about the same drop as the printed figure. The closure runs took the
+cause to be the grid: the grid builder leaves M8 out over every macro and back
+to the nearest M9 strap outside it. Giving each macro its own M8 straps in its
+macro grid made the builder refuse the macros' stacks and leave their pins
+unconnected.
+
+Static drop at the macros: the analysis's network
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rerun of route-13 (signoff-2, below) was read node by node, and the cause is
+in the analysis's resistor network, not in the layout. The VDD strap over
+command-table bank 3 is one shape in the DEF::
+
+   NEW M9 1600 + SHAPE STRIPE ( 206880 0 ) ( 206880 190080 )
+
+In the analysis's current file (ir/VDD.current.csv) its nodes over the bank and
+the RAM north of it form a chain at x 206.88 um, 0.8 um apart, from y 108.4 to
+190.0. The node beside the bank's south edge, (206.88, 107.6), has one resistor,
+to (207.393, 107.055), and no resistor joins it to (206.88, 108.4), although
+the strap runs on between them. The chain is joined to the rest of the network
+only by one resistor from its far end to the band:
+
+.. code-block:: text
+
+   M9,206.8800,107.6000,M9,207.3930,107.0550,0.000e+00
+   M9,206.8800,108.4000,M9,206.8800,109.2000,1.120e-05
+   M9,206.8800,189.2000,M9,206.8800,190.0000,1.489e-03
+   M9,206.8800,190.0000,M9,207.3930,107.0550,1.489e-03
+
+That resistor stands for 83 um of strap (20.8 ohm at the analysis's 0.401 ohm a
+square) and carries 1.49 mA, so it alone takes 31 mV of the 53.7 mV. Every
+strap across the north macro row has such a resistor, from y 190 to the band
+at y 141.075: 37 of over 20 um on VDD and 45 on VSS. On VSS the same holds at
+bank 2 (no resistor between (197.28, 107.6) and (197.28, 108.4); 1.47 mA and
+30 mV on the resistor from (197.28, 190.0) to (197.793, 107.325)). The bank's
+stacks match this: their currents grow from 0.011 mA at the south end to 0.157
+mA at the north end, the profile of a strap fed from one end, where a strap fed
+along its length from the band would feed the south end first.
+
+The item therefore stays open in signoff/pending with a reason that starts with
+'tool:', and ``make macro-drop`` (scripts/macro_drop.py) stands in for the
+figure at the macros. It adds, for each macro and rail, the worst drop of the
+cells within 3.2 um of the ends of the straps that cross it (from the same
+voltage file), the macro's current at the specification's power shared over
+those straps, each fed from one end and loaded evenly (I / n x R / 2), and the
+current through all of its stacks level by level at the analysis's cut
+resistances. On the signoff-2 files the worst is 17.5 mV on VDD (command-table
+bank 0) and 18.3 mV on VSS (a write-buffer check register file), against 21 mV.
+A first form of the script took the worst cell anywhere within 6.4 um of the
+macro's outline, and gave 22.9 mV at a read-buffer check register file and
+21.2 mV at a read-buffer RAM, from cells at the macros' far sides that the
+straps do not pass; it was narrowed to the straps' ends, where their current
+enters. Its self-test fails on a hot cell at a strap's end, on a macro with no
+strap across it and on an unparsed voltage line.
+
+One more layout attempt was run before the network was read: run ir-trial-1
+put an M8 line on each of the macros' M4 supply bars (1,720 lines, over the
+bars' own stack landings, so joining every strap of the bar's net across the
+macro). Routing and flow slack were unchanged (+22.7 and +5.5 ps, 0 markers),
+and the analysis's figure went from 53.7 to 51.2 mV on VDD and 53.8 to 51.3 mV
+on VSS, since the missing strap piece stays missing. It was not kept.
 
 .. list-table::
    :header-rows: 1
