@@ -13,7 +13,7 @@ knickpoint_tl,exceptions,16
 knickpoint_tl,hold_slack_ns,0.005188
 knickpoint_tl,max_delays_ns,0.7407
 knickpoint_tl,period_ns,0.7407
-knickpoint_tl,power_mw,201.228
+knickpoint_tl,power_mw,103.644
 knickpoint_tl,setup_slack_ns,0.022967
 knickpoint_tl,synth_cells,76923
 knickpoint_tl,timed_endpoints,92947
