@@ -18,3 +18,22 @@ knickpoint_tl,setup_slack_ns,0.022967
 knickpoint_tl,synth_cells,76923
 knickpoint_tl,timed_endpoints,92947
 knickpoint_tl,wire_length_um,1.18052e+06
+knickpoint_tl_eco,bench_banks_peak_at_mc,256
+knickpoint_tl_eco,bench_banks_peak_entries,288
+knickpoint_tl_eco,bench_cmd_latency_cycles,6
+knickpoint_tl_eco,bench_rsp_latency_cycles,5
+knickpoint_tl_eco,bench_rx_flits_per_cycle,1
+knickpoint_tl_eco,bench_tx_flits_per_cycle,1
+knickpoint_tl_eco,cell_area_um2,15508.2
+knickpoint_tl_eco,core_area_um2,52970.9
+knickpoint_tl_eco,die_area_um2,53990.3
+knickpoint_tl_eco,excepted_endpoints,4164
+knickpoint_tl_eco,exceptions,16
+knickpoint_tl_eco,hold_slack_ns,0.006815
+knickpoint_tl_eco,max_delays_ns,0.7407
+knickpoint_tl_eco,period_ns,0.7407
+knickpoint_tl_eco,power_mw,104.851
+knickpoint_tl_eco,setup_slack_ns,0.016731
+knickpoint_tl_eco,synth_cells,76923
+knickpoint_tl_eco,timed_endpoints,92947
+knickpoint_tl_eco,wire_length_um,1.18856e+06
