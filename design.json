@@ -88,7 +88,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=order"
+      "+test=order",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

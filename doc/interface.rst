@@ -802,3 +802,11 @@ shift of ``n`` bits through a chain with ``k`` inversions is the shifted-in valu
 inverted ``k`` times. The chain lengths and inversions are listed with the
 netlist. In functional operation ``scan_en`` and ``test_mode`` are low and
 ``scan_out`` is undefined.
+
+With ``test_mode`` high and ``scan_en`` low (capture), the block works as in
+functional operation, except that each reset bypasses its synchronizer: it acts
+on its domain's flops directly while low, and the block leaves reset at the
+first edge of the domain's clock after the reset rises, not two edges later.
+The ready and valid outputs are low while a reset is low. The testbench run
+``test_mode`` checks this with register accesses and traffic before and after
+a reset of each domain.

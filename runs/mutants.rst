@@ -120,10 +120,34 @@ the bypass, so the value seen is the same at every later rising edge. No
 zero-delay simulation can tell it apart. Only a timed simulation of the gated
 clock would, which the bench does not run.
 
+Test mode
+---------
+
+The whole sign-off of route-13 rebuilt from a clean checkout (run signoff-2,
+sign-off 1.6d) drew one more survivor, and caught 28 of 30:
+
+.. code-block:: text
+
+   27  rtl/reset_sync.sv:29  test_mode stuck at 0 at pin A1 of u_regs.u_port_reset.u_bypass
+
+With ``test_mode`` low the pin carries 0 anyway, and every bench run held
+``test_mode`` low, so no run could tell the change apart. In capture mode
+(``test_mode`` high, ``scan_en`` low) it holds the register port's reset low
+for good. The bench gained the run ``test_mode``: it raises ``test_mode``,
+resets both domains, reads the ID register, writes and reads back a credit
+register, runs traffic, then resets each domain on its own and repeats the
+access and the traffic. The port monitor ends its quiet window at the first
+edge after the reset rises while the synchronizers are bypassed, as the
+interface specification says. A copy of the RTL with pin A1 of every bypass
+tied low failed the new run (``mc_rd_ready low out of reset``) and passed the
+``regs`` run. ``signoff run --only bench,mutants,coverage`` on the new bench
+caught mutant 27 with the new run, and 29 of 30 over all modules and 20 of 20
+in control logic; lines 99.7% and branches 98.5%, as before.
+
 Cost and what was not run
 -------------------------
 
-The twelve runs took 6.9 s of processor time in the sign-off bench check, the
+The twelve runs before the test-mode run took 6.9 s of processor time in the sign-off bench check, the
 regs run 2.7 s of it. The last round took 202 s. Every new check was first seen
 to fail on a copy of the RTL with the same change made by hand, and the
 sign-off round confirmed each catch. The two remaining misses in coverage
