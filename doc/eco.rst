@@ -412,3 +412,32 @@ resized cells move. A cell that keeps its master but was moved all the same is
 put back at its start place before legalization. The report ``reports/eco_changes.rpt`` counts
 swapped, replacement, resized, added and removed cells against the start in
 the same way as the checks above.
+
+The ECO's sign-off
+------------------
+
+signoff/knickpoint_tl_eco.toml includes the same locked limits as the frozen
+design's configuration, reads the updated Liberty and extraction rules of
+``build/kit``, and freezes the ports, pins, pin order, outline and clock tree
+of the frozen final database. Run signoff-eco-1 was its first whole run, on
+eco-1 rebuilt on the rebuilt route-13 (``signoff run
+signoff/knickpoint_tl_eco.toml --record``, whose figures are in
+runs/signoff.csv):
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  slack        42 of 42 items passed    setup +16.7 ps, hold +6.8 ps
+   PASS  corners      17 of 17 items passed
+   PASS  electrical, clocks, crossings, equiv, rtl, gatesim, power, routing, drc, lvs
+   OPEN  ir           fail drop/VDD: 7.6834 % (at most 3), 53.8 mV at u_cmd_table.g_bank[3].u_bank.u_macro
+                      fail drop/VSS: 7.6963 % (at most 3), 53.9 mV at u_cmd_table.g_bank[2].u_bank.u_macro
+   SIGNOFF OPEN knickpoint_tl_eco (not signed off): 28 passed; open: ir
+
+The one open item is the frozen design's: the analysis's resistor network
+leaves out the M9 strap at each macro's edge, and the ECO keeps the grid
+(runs/closure.rst). ``make macro-drop-eco`` stands in with 17.6 mV on VDD and
+18.4 mV on VSS at the macros' pins, and the cells read at most 15.0 and
+16.1 mV. The sign-off's setup slack at SS (+16.7 ps) is 5.5 ps above the
+flow's +11.2 ps; its power is 104.9 mW, 1.2 mW above the frozen design's, and
+its clock skew 38.4 ps.

@@ -637,19 +637,25 @@ a driving cell, or gives a port delay that is not a plain number.
 What is not signed off
 ----------------------
 
-The items below are open as of the last whole sign-off run of the frozen
-layout.
+The items below are open as of the last whole sign-off runs: signoff-2 of the
+frozen layout and signoff-eco-1 of the ECO layout.
 
-* The static drop at the command-table register files is 53.7 mV against
-  21 mV, because M8 is missing over the macros (runs/closure.rst).
-* The whole sign-off of route-13 said SIGNOFF FAIL besides the drop, because
-  signoff/pending still held two slew rows that nothing failed under (removed
-  since) and runs/signoff.csv still held route-12's power. No whole run has
-  been made since those were corrected.
-* The ECO database has not been through its sign-off. Its project checks pass:
-  no banned cell, 115 other changes (0.12%), macros, pins and pass-through
-  flops unmoved, utilization, SLVT share, crossing and clock skew, routed
-  timing, router markers and equivalence with the RTL.
+* The static drop at the macros: both sign-offs report 53.7 to 53.9 mV at the
+  command-table register files against 21 mV, and say SIGNOFF OPEN. The
+  analysis's resistor network leaves out the M9 strap at each macro's edge
+  (runs/closure.rst), so the row in signoff/pending starts with 'tool:'. The
+  project's estimate, ``make macro-drop``, gives at most 18.3 mV on the frozen
+  layout and 18.4 mV on the ECO layout. It is an estimate, not an analysis of
+  the network: a chip-level drop analysis of the block should check the
+  macros' pins with a tool that models the straps across the macro edges.
+* The record of route-12's power failed the frozen design's whole run of
+  signoff-2 and was renewed afterwards; no whole run of the frozen design has
+  been made with the renewed record, unless signoff-3 in runs/closure.rst
+  shows one.
+* Hold inside the block is +6.1 ps at FF on the frozen layout and +6.8 ps on
+  the ECO layout, a small margin. The block has not been timed inside a chip,
+  flat or through its models, so how much of it a chip's own parasitics and
+  clock arrival leave is not measured.
 * The accuracy of the timing models against the layout is not measured, since
   no chip has been timed with a model against the same chip timed flat. The
   models rest on typical-only macro views, so their SS and FF figures are

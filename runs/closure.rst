@@ -250,8 +250,7 @@ Both failures are of the records, not of the layout. Every slew item passed,
 and the two slew rows of signoff/pending, which nothing failed under, were
 removed after the run. The record check compares the power with route-12's
 recorded 201.2 mW, measured with the kit's macro power, and the new figure has
-not been recorded with ``--record`` yet. No whole run has been made since, so
-the verdict with the corrected rows is not measured.
+not been recorded with ``--record`` then; signoff-2 below is the next whole run.
 
 .. list-table::
    :header-rows: 1
@@ -274,3 +273,41 @@ the verdict with the corrected rows is not measured.
    * - die area (um2)
      - 53,990
      - 53,990
+
+Signoff-2: route-13 from a clean checkout
+-----------------------------------------
+
+``make signoff`` on a clean clone of commit 25d2bea, with an empty build
+folder and four threads, rebuilt route-13 bit for bit: final.odb and final.def
+have the sha256 of route-13 (5de70e99..., 30a5456c...), so the flow repeats at
+a fixed thread count. Every project check passed (floorplan, slack gate, early
+sign-off, route gate, equivalence, scan shift, four-state, layout reports,
+macro views, power sources, with their self-tests). The whole sign-off took 57
+minutes:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed     setup_slack_ns 0.029952, hold_slack_ns 0.006117
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       16 of 16 items passed     clock_latency_ns 0.3135, clock_skew_ns 0.0363
+   PASS  power        4 of 4 items passed       power_mw 103.64
+   PASS  goals        5 of 5 items passed       bench_cmd_latency_cycles 6, bench_rsp_latency_cycles 5, die_area_um2 53990
+   PASS  equiv, rtl, gatesim, crossings, drc, lvs, routing, placement, size, mutants, coverage, ...
+   OPEN  ir           fail drop/VDD: 7.675 % (at most 3), 53.7 mV at u_cmd_table.g_bank[3].u_bank.u_macro
+                      fail drop/VSS: 7.6874 % (at most 3), 53.8 mV at u_cmd_table.g_bank[2].u_bank.u_macro
+   FAIL  record       fail power_mw: 103.64, recorded as 201.23 (within 4.02)
+   SIGNOFF FAIL knickpoint_tl (not signed off): 26 passed; failed: record; open: ir
+
+With the slew rows gone, the record of route-12's power was the only failure.
+``signoff run signoff/knickpoint_tl.toml --only power --record`` on the same
+database then wrote 103.644 mW into runs/signoff.csv (commit 6f7e81e). The
+other recorded figures are route-12's and lie within the check's 2%: setup
+slack 23.0 ps against 30.0 ps read (the check allows 14.8 ps, 2% of the
+period), cell area 15,589 against 15,473 um2. The run's ECO part was stopped by
+hand after the ECO build and views, to free the machine for the ECO's own
+whole run (signoff-eco-1, doc/eco.rst), which said SIGNOFF OPEN with ir its one
+open item.
+
+The mutant check of signoff-2 caught 28 of 30: mutant 27, a reset bypass with
+its test_mode pin stuck low, survived because every bench run held test_mode
+low. The bench's test-mode run (runs/mutants.rst) catches it.

@@ -224,7 +224,41 @@ repair, DRC the router's markers left. Area is the design area including the
      - closure.rst
    * - eco-1
      - 0ec21e7 (ECO of 9215e3d)
-     - ECO on route-13 under the updated kit, GDS, whole sign-off
+     - ECO on route-13 under the updated kit, GDS
+     - +11.2
+     - 0.0
+     - +5.2
+     - incremental
+     - 0
+     - see eco.rst
+     - eco.rst
+   * - signoff-2
+     - 0ec21e7 (clean clone of 25d2bea)
+     - ``make signoff`` from a clean clone: route-13 rebuilt bit for bit
+       (final.odb and final.def as route-13), every project check, whole
+       sign-off SIGNOFF FAIL on the record of route-12's power alone, ir open;
+       stopped by hand in the ECO's checks
+     - +22.7
+     - 0.0
+     - +5.5
+     - 43
+     - 0
+     - 33,279
+     - closure.rst
+   * - ir-trial-1
+     - 0ec21e7 (25d2bea with M8 lines over the macros' supply bars)
+     - detailed route, drop analysis alone (not kept)
+     - +22.7
+     - 0.0
+     - +5.5
+     - not kept
+     - 0
+     - 33,279
+     - closure.rst
+   * - signoff-eco-1
+     - 0ec21e7 (ECO of 2fdf5de's tree, as eco-1)
+     - eco-1 rebuilt on the rebuilt route-13, whole ECO sign-off with
+       ``--record``: SIGNOFF OPEN, 28 passed, ir open
      - +11.2
      - 0.0
      - +5.2
