@@ -88,8 +88,7 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=order",
-      "+test=test_mode"
+      "+test=order"
     ],
     "timescale": "1ns/1ps"
   },

@@ -807,6 +807,6 @@ With ``test_mode`` high and ``scan_en`` low (capture), the block works as in
 functional operation, except that each reset bypasses its synchronizer: it acts
 on its domain's flops directly while low, and the block leaves reset at the
 first edge of the domain's clock after the reset rises, not two edges later.
-The ready and valid outputs are low while a reset is low. The testbench run
-``test_mode`` checks this with register accesses and traffic before and after
-a reset of each domain.
+The ready and valid outputs are low while a reset is low. The last phase of the
+testbench run ``reset_both`` checks this with register accesses and traffic
+before and after a reset of each domain.

@@ -310,4 +310,4 @@ open item.
 
 The mutant check of signoff-2 caught 28 of 30: mutant 27, a reset bypass with
 its test_mode pin stuck low, survived because every bench run held test_mode
-low. The bench's test-mode run (runs/mutants.rst) catches it.
+low. The test-mode phase of the bench's reset_both run (runs/mutants.rst) catches it.

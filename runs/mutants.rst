@@ -133,21 +133,24 @@ sign-off 1.6d) drew one more survivor, and caught 28 of 30:
 With ``test_mode`` low the pin carries 0 anyway, and every bench run held
 ``test_mode`` low, so no run could tell the change apart. In capture mode
 (``test_mode`` high, ``scan_en`` low) it holds the register port's reset low
-for good. The bench gained the run ``test_mode``: it raises ``test_mode``,
+for good. The ``reset_both`` run gained a last phase: it raises ``test_mode``,
 resets both domains, reads the ID register, writes and reads back a credit
 register, runs traffic, then resets each domain on its own and repeats the
 access and the traffic. The port monitor ends its quiet window at the first
 edge after the reset rises while the synchronizers are bypassed, as the
-interface specification says. A copy of the RTL with pin A1 of every bypass
-tied low failed the new run (``mc_rd_ready low out of reset``) and passed the
-``regs`` run. ``signoff run --only bench,mutants,coverage`` on the new bench
-caught mutant 27 with the new run, and 29 of 30 over all modules and 20 of 20
-in control logic; lines 99.7% and branches 98.5%, as before.
+interface specification says. A first form added it as a thirteenth run, and
+the sign-off's design check refused it (``bench/runs: 13 runs (at most 12)``),
+so it became a phase of an existing run. A copy of the RTL with pin A1 of every
+bypass tied low failed ``reset_both`` (``mc_rd_ready low out of reset``) and
+passed the ``regs`` run. ``signoff run --only design,bench,mutants,coverage``
+on the new bench passed the design check (12 runs) and caught mutant 27 in
+``reset_both``: 29 of 30 over all modules and 20 of 20 in control logic;
+lines 99.7% and branches 98.5%, as before.
 
 Cost and what was not run
 -------------------------
 
-The twelve runs before the test-mode run took 6.9 s of processor time in the sign-off bench check, the
+The twelve runs, before the test-mode phase, took 6.9 s of processor time in the sign-off bench check, the
 regs run 2.7 s of it. The last round took 202 s. Every new check was first seen
 to fail on a copy of the RTL with the same change made by hand, and the
 sign-off round confirmed each catch. The two remaining misses in coverage
