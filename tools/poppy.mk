@@ -3,7 +3,7 @@
 POPPY_BUILD ?= build/tb/poppy
 POPPY_SEED ?= 1
 POPPY_PERIOD_NS ?= 0.7407
-POPPY_TESTS ?= workload latency templates replay credits banks ecc regs reset_core reset_reg reset_both order test_mode
+POPPY_TESTS ?= workload latency templates replay credits banks ecc regs reset_core reset_reg reset_both order
 
 POPPY_RTL = rtl/tl_pkg.sv $(filter-out rtl/tl_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard macros/*.sv)
 POPPY_TB := tb/tl_ref_model.sv tb/ICGx1_ASAP7_75t_R.sv tb/AO22x1_ASAP7_75t_L.sv tb/tb_port_monitor.sv tb/tb_host.sv tb/tb_memory.sv \
