@@ -382,7 +382,8 @@ each rail (21 mV at 0.7 V). The analysis is static and holds the bump points
 at the ideal supply, so the drop in the bumps and the package is not part of
 the figure.
 
-The figures come from the whole sign-off run of route-13, the frozen layout.
+The figures come from the whole sign-off of route-13, the frozen layout, in run
+signoff-3, and from ``make macro-drop`` in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -637,8 +638,9 @@ a driving cell, or gives a port delay that is not a plain number.
 What is not signed off
 ----------------------
 
-The items below are open as of the last whole sign-off runs: signoff-2 of the
-frozen layout and signoff-eco-1 of the ECO layout.
+The items below are open as of the last whole sign-off runs, both in run
+signoff-3 (``make signoff`` on a clean checkout), which said SIGNOFF OPEN for
+the frozen layout and for the ECO layout.
 
 * The static drop at the macros: both sign-offs report 53.7 to 53.9 mV at the
   command-table register files against 21 mV, and say SIGNOFF OPEN. The
@@ -648,10 +650,6 @@ frozen layout and signoff-eco-1 of the ECO layout.
   layout and 18.4 mV on the ECO layout. It is an estimate, not an analysis of
   the network: a chip-level drop analysis of the block should check the
   macros' pins with a tool that models the straps across the macro edges.
-* The record of route-12's power failed the frozen design's whole run of
-  signoff-2 and was renewed afterwards; no whole run of the frozen design has
-  been made with the renewed record, unless signoff-3 in runs/closure.rst
-  shows one.
 * Hold inside the block is +6.1 ps at FF on the frozen layout and +6.8 ps on
   the ECO layout, a small margin. The block has not been timed inside a chip,
   flat or through its models, so how much of it a chip's own parasitics and

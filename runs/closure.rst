@@ -311,3 +311,34 @@ open item.
 The mutant check of signoff-2 caught 28 of 30: mutant 27, a reset bypass with
 its test_mode pin stuck low, survived because every bench run held test_mode
 low. The test-mode phase of the bench's reset_both run (runs/mutants.rst) catches it.
+
+Signoff-3: make signoff from a clean checkout
+---------------------------------------------
+
+``make signoff`` on a clean clone of commit 986bc2c (the renewed records and
+the 'tool:' rows, before the test-mode phase of the bench), with an empty build
+folder and four threads, rebuilt route-13 and eco-1 and ran every project check
+and both whole sign-offs. Every project check passed, among them
+``make macro-drop`` (18.3 mV) and ``make macro-drop-eco`` (18.4 mV), and
+both sign-offs said SIGNOFF OPEN with ``ir`` their one open item:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed     setup_slack_ns 0.029952, hold_slack_ns 0.006117
+   PASS  record       21 of 21 items passed
+   OPEN  ir           fail drop/VDD: 7.675 % (at most 3), 53.7 mV at u_cmd_table.g_bank[3].u_bank.u_macro
+                      fail drop/VSS: 7.6874 % (at most 3), 53.8 mV at u_cmd_table.g_bank[2].u_bank.u_macro
+   SIGNOFF OPEN knickpoint_tl (not signed off): 27 passed; open: ir
+
+   PASS  frozen       5 of 5 items passed
+   PASS  slack        42 of 42 items passed     setup_slack_ns 0.016731, hold_slack_ns 0.006815
+   PASS  record       21 of 21 items passed
+   OPEN  ir           fail drop/VDD: 7.6834 % (at most 3), 53.8 mV at u_cmd_table.g_bank[3].u_bank.u_macro
+                      fail drop/VSS: 7.6963 % (at most 3), 53.9 mV at u_cmd_table.g_bank[2].u_bank.u_macro
+   SIGNOFF OPEN knickpoint_tl_eco (not signed off): 28 passed; open: ir
+
+The target ends with ``signoff: not passed: signoff:knickpoint_tl
+signoff:knickpoint_tl_eco``, since it passes only on SIGNOFF PASS. The mutant
+check of this run caught 28 of 30, as the bench of 986bc2c had no test-mode
+phase yet; the phase (commit 4f11169) was judged by ``signoff run --only
+design,bench,mutants,coverage``, which caught 29 of 30.

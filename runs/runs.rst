@@ -266,3 +266,15 @@ repair, DRC the router's markers left. Area is the design area including the
      - 0
      - see eco.rst
      - eco.rst
+   * - signoff-3
+     - 0ec21e7 (clean clone of 986bc2c)
+     - ``make signoff`` from a clean clone: route-13 and eco-1 rebuilt, every
+       project check passed, both whole sign-offs SIGNOFF OPEN with ir open
+       (27 and 28 passed)
+     - +22.7
+     - 0.0
+     - +5.5
+     - 43
+     - 0
+     - 33,279
+     - closure.rst
