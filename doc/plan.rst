@@ -358,7 +358,10 @@ strap along the middle of every row (the nets alternating row by row), 1.6 um
 M9 straps at a 6.4 um pitch for each net, and via stacks from M9 to the rails
 and to the macros' M4 pins. The M8 straps are as wide as the 40 nm stack pads
 at the row edges allow with 43 nm between them. The grid builder leaves M8 out
-over every macro, so a macro's M9 straps are fed only where they leave it.
+over every macro, so a macro's M9 straps are joined to the rest of the grid
+where they leave it. The sign-off's drop analysis leaves out the strap piece
+at each macro's edge (runs/closure.rst), so ``make macro-drop`` estimates the
+drop at the macros' pins in its place.
 
 The drop analysis feeds each rail from bump sites on a 50 um grid, VDD and VSS
 alternating like a checkerboard, each a 16 um pad on the M9 straps. A bump
