@@ -1,4 +1,4 @@
-# testbench in Poppy, four-state, run from the project root: make -f tools/poppy.mk poppy-bench
+# testbench in Poppy, four-state, run from the project root: make -f tools/poppy.mk bench-four-state
 
 POPPY_BUILD ?= build/tb/poppy
 POPPY_SEED ?= 1
@@ -9,7 +9,7 @@ POPPY_RTL = rtl/tl_pkg.sv $(filter-out rtl/tl_pkg.sv,$(wildcard rtl/*.sv)) $(wil
 POPPY_TB := tb/tl_ref_model.sv tb/ICGx1_ASAP7_75t_R.sv tb/AO22x1_ASAP7_75t_L.sv tb/tb_port_monitor.sv tb/tb_host.sv tb/tb_memory.sv \
             tb/tb_register_port.sv tb/knickpoint_tl_tb.sv
 
-.PHONY: poppy-bench poppy-files $(addprefix poppy-,$(POPPY_TESTS))
+.PHONY: bench-four-state poppy-files $(addprefix poppy-,$(POPPY_TESTS))
 
 $(POPPY_BUILD)/files.f: $(POPPY_RTL) $(POPPY_TB)
 	@mkdir -p $(POPPY_BUILD)
@@ -26,5 +26,5 @@ $(addprefix poppy-,$(POPPY_TESTS)): poppy-%: $(POPPY_BUILD)/files.f
 	if [ $$status -eq 0 ] && tail -n 1 $(POPPY_BUILD)/logs/$*.log | grep -q '^BENCH PASS$$'; then \
 	  echo "$* pass"; else echo "$* FAIL (exit $$status)"; exit 1; fi
 
-poppy-bench:
+bench-four-state:
 	@failed=0; for t in $(POPPY_TESTS); do $(MAKE) -s -f tools/poppy.mk poppy-$$t || failed=1; done; exit $$failed
