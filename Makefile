@@ -28,7 +28,7 @@ include eco/eco.mk
 
 help:
 	@echo "make ci              checks run on every landing"
-	@echo "make bench           testbench runs in Verilator (poppy-bench: the four-state simulator)"
+	@echo "make bench           testbench runs in Verilator (bench-four-state: the four-state simulator)"
 	@echo "make model           Murphi models of the replay protocol and the transmit pipeline"
 	@echo "make synth           synthesis at full size"
 	@echo "make place           floorplan, power grid, scan and placement"
