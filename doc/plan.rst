@@ -432,9 +432,9 @@ case in tests/cases/.
      - figure
      - limit
    * - ``utilization``
-     - cells, taps and macros over the core area
-     - ``utilization_limit`` of the flow settings (72%); the 62% target is
-       printed beside it
+     - the core against the freeze outline, with cells, taps and macros over
+       the core area printed beside it
+     - the outline that 62% of the frozen cell area and the macros give
    * - ``slvt_share``
      - SLVT instances over all standard cells
      - 35%
@@ -446,9 +446,15 @@ case in tests/cases/.
      - 30 ps for ``clk`` and ``reg_clk``
 
 Utilization is the area of the standard cells, the taps and the macros over
-the core area. Fill and decap cells are left out. The outline is sized for 62%
-at RTL freeze, and the report misses only above the placement limit of the
-flow settings, so that the floorplan and the report share one number.
+the core area. Fill and decap cells are left out. The specification sets the
+outline once, at RTL freeze, from 62% of the cell and macro area measured then,
+and sets no utilization after it, so the report judges that the core is still
+that outline (computed from ``cell_area`` of the flow settings as the floorplan
+does) and prints the final figure beside 62% without judging it. Route-13 reads
+62.8%. The 72% ``utilization_limit`` of the flow settings is the flow's own bound
+on a placed design, checked by the floorplan check in CI: it was set with the
+first placement flow as room above 62% for the tree, the hold buffers and the
+repair, and it is not a figure of the specification.
 
 The SLVT share counts instances whose master ends in ``_ASAP7_75t_SL`` over
 every standard cell. Fill, decap, taps and macros are not in the denominator,

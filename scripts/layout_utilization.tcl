@@ -24,8 +24,16 @@ if {[catch {
   }
   set used [expr {[dict get $area cell] + [dict get $area tap] + [dict get $area macro]}]
   set figure [expr {100.0 * $used / $core_area}]
-  set limit [expr {100.0 * $utilization_limit}]
   set target [expr {100.0 * $utilization}]
+
+  # The outline is set once, at RTL freeze, from the frozen cell area and the layout's macros
+  # at the utilization target, as the floorplan does. Later cells change the figure, not the core.
+  set freeze_area [expr {($cell_area + [dict get $area macro]) / $utilization}]
+  set freeze_height [expr {round(sqrt($freeze_area / $aspect_ratio) / $row_height) * $row_height}]
+  set freeze_width [expr {round($freeze_height * $aspect_ratio / $site_width) * $site_width}]
+  set width_error [expr {abs([um [$core dx]] - $freeze_width)}]
+  set height_error [expr {abs([um [$core dy]] - $freeze_height)}]
+  set outline_kept [expr {$width_error < $site_width / 2 && $height_error < $row_height / 2}]
 } failure]} {
   give_up $key $failure
 }
@@ -38,5 +46,7 @@ foreach kind {cell tap macro fill} label {{standard cells} taps macros {fill and
 say [format "%-16s %8s %12.1f (%.3f x %.3f um)" core "" $core_area [um [$core dx]] [um [$core dy]]]
 say ""
 say "Fill and decap are left out of the used area."
-say [format "utilization %.1f%% against a target of %.1f%% at RTL freeze, and a placement limit of %.1f%%" $figure $target $limit]
-finish $key [expr {$figure <= $limit}] [format "%.1f%% (limit %.1f%%, target %.1f%%)" $figure $limit $target]
+say [format "freeze outline %.3f x %.3f um, from %.1f um2 of cells and the macros at %.1f%%" $freeze_width $freeze_height $cell_area $target]
+say [format "utilization %.1f%%, against %.1f%% at RTL freeze; the specification sets the outline, not this figure" $figure $target]
+finish $key $outline_kept [format "core %.3f x %.3f um %s the freeze outline (%.3f x %.3f um); utilization %.1f%% (%.1f%% at freeze)" \
+  [um [$core dx]] [um [$core dy]] [expr {$outline_kept ? "is" : "is not"}] $freeze_width $freeze_height $figure $target]
