@@ -1,4 +1,12 @@
 include = ["signoff/knickpoint_tl.limits.toml", "signoff/knickpoint_tl.power.toml"]
+
+# The timing audit at SS traces each of about 1,700 input ports alone, before and after the
+# exceptions, and each trace visits every endpoint (0.65 s at SS, run audit-1), so it is the
+# longest step of a whole run: 57 minutes for the run on an idle machine (signoff-3), and no end
+# within 60 minutes on a loaded one (release 1.0 trial, at the patience of 3 that the sign-off
+# takes when none is set). 10 gives the audit 200 minutes, and every other tool 10/3 of that
+# trial's time-out.
+patience = 10
 design = "design.json"
 
 # the frozen design carried through the kit update: its Liberty marks the banned cells, and its
