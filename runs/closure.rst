@@ -342,3 +342,76 @@ signoff:knickpoint_tl_eco``, since it passes only on SIGNOFF PASS. The mutant
 check of this run caught 28 of 30, as the bench of 986bc2c had no test-mode
 phase yet; the phase (commit 4f11169) was judged by ``signoff run --only
 design,bench,mutants,coverage``, which caught 29 of 30.
+
+Audit-1: why the timing audit takes an hour
+-------------------------------------------
+
+A ``make signoff`` of release 1.0 from a clean clone of commit f087c68, on a
+loaded machine, stopped the timing audit at func/SS after its 60-minute
+time-out, so ``sdc``, ``exceptions``, ``constrained``, ``clocks`` and ``record``
+failed in both sign-offs. Its log ends in over a thousand ``STA-1010 No common
+period was found between clocks clk and reg_clk`` warnings.
+
+Run audit-1 ran ``signoff run --only sdc`` on route-13 (rebuilt bit for bit)
+beside other jobs, with a load of about nine on fifteen cores. The check passed
+23 of 23 items in 3,672 s. The audits at func/SS and shift/SS ran side by side,
+and took 54 and 52 minutes. The audit's census traces every port on its own,
+before the exceptions and again after them: 3,375 ports, of which about 1,700
+are inputs. A trace from an input is a ``find_timing_paths -from`` query, which
+visits every endpoint of the design, and a trace to an output is not. The
+project's own script on the same database and parasitics timed single queries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - query at SS, func SDC
+     - time
+   * - full timing update
+     - 36.9 s
+   * - ``-from`` one input (``lrx_flit[3]``, ``pt_in[10]``, ``reg_wdata[3]``)
+     - 0.63 to 0.69 s
+   * - ``-from rst_n``, ``-from reg_rst_n``
+     - 1.7 s
+   * - ``-to`` one output
+     - under 0.02 s
+   * - 100 queries ``-from`` link inputs, under a sampling profiler
+     - 92.8 s
+
+The profile is spread over the visit of every endpoint (path-end visits,
+exception matching, gated-clock and case-analysis tests), so the time follows
+the endpoint count (the audit lists about 41,000 data pins), and not the
+constraints. About
+3,400 input traces at 0.65 s give 37 minutes of census. The rest of the 54
+minutes is the exceptions' own queries and the port-register search, which
+were not timed apart.
+
+The STA-1010 warning is printed once for each query, because the two periods,
+740.7 and 10,000 ps, have no common multiple within the timer's search. Two
+trial SDCs with a common period, ``clk`` at 740 ps (tighter, and the bench's
+own period) or ``reg_clk`` at 13 core periods (9,629.1 ps), removed the
+warning but left each query at 0.67 to 0.80 s. The shift audit, whose clocks
+share a 10 ns period and which prints no such warning, took as long as the
+func one. So the constraints are unchanged: no form that says the same, no
+looser, was faster. Both sign-off configurations now set ``patience = 10``
+(commit a29f883), which gives the audit 200 minutes, 3.7 times the 54 minutes
+of audit-1.
+
+Ir-2: the strap nodes in this layout's network
+----------------------------------------------
+
+``signoff run --only ir`` on route-13 rebuilt in this session (run ir-2, 877 s)
+read the same figures, 53.7 mV on VDD and 53.8 mV on VSS, and its
+``ir/VDD.current.csv`` holds the same resistors as route-13's. On the strap at
+x 206.88 um the centre-line nodes (206.88, 106.8) and (206.88, 107.6) both
+join (207.393, 107.055), the node of the M8 to M9 via 0.513 um east of the
+centre line, which lies 0.75 um from each, nearer than the 0.8 um pitch of the
+column. No resistor joins (206.88, 107.6) to (206.88, 108.4), and the column
+from 108.4 up to the strap's end at (206.88, 190.0) is joined back to the via
+node by one resistor 83 um long that carries 1.489 mA. ``ir/VSS.current.csv``
+shows the same at x 197.28 um: (197.28, 107.6) joins (197.793, 107.325), and
+(197.28, 190.0) is joined back to it with 1.468 mA. The network looks as if
+each node of a shape were joined to its nearest node not yet joined, taken in
+coordinate order, so a via node off the centre line takes the links of the
+centre-line nodes beside it. The fault appears where a strap has via nodes off
+its centre line beside a stretch with centre-line nodes only, which is where
+the M8 grid stops at each macro's edge. The pending rows say so (commit 83df9c6).

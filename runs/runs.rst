@@ -278,3 +278,36 @@ repair, DRC the router's markers left. Area is the design area including the
      - 0
      - 33,279
      - closure.rst
+   * - audit-1
+     - 0ec21e7 (route-13 rebuilt at commit f087c68)
+     - ``signoff run --only sdc``: 23 of 23 passed in 3,672 s; func and shift
+       audits at SS 54 and 52 minutes on a loaded machine
+     - not judged
+     - not judged
+     - not judged
+     - as route-13
+     - as route-13
+     - 33,279
+     - closure.rst
+   * - ir-2
+     - 0ec21e7 (route-13 rebuilt at commit f087c68)
+     - ``signoff run --only ir``: 53.7 and 53.8 mV, the same strap nodes as
+       route-13's
+     - not judged
+     - not judged
+     - not judged
+     - as route-13
+     - as route-13
+     - 33,279
+     - closure.rst
+   * - power-1.0
+     - 0ec21e7 (route-13 rebuilt at commit f087c68)
+     - ``signoff run --only power``: 103.64 mW, the instance table of
+       release 1.0
+     - not judged
+     - not judged
+     - not judged
+     - as route-13
+     - as route-13
+     - 33,279
+     - power.rst
