@@ -143,6 +143,7 @@ module knickpoint_tl #(
   tl_unpack #(.LANES(L)) u_unpack (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .lrx_valid           (lrx_valid),
     .lrx_ready           (lrx_ready),
     .lrx_flit            (lrx_flit),
@@ -307,6 +308,7 @@ module knickpoint_tl #(
     .clk                  (clk),
     .rst_n                (rst_n),
     .core_rst_n           (core_rst_n),
+    .scan_en              (scan_en),
     .reg_clk              (reg_clk),
     .reg_rst_n            (reg_rst_n),
     .test_mode            (test_mode),

@@ -80,6 +80,7 @@ module tl_cmd_table #(
     tl_rx_free_list u_free (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .take          (bank_alloc[bank]),
       .release_valid (release_valid[bank]),
       .release_row   (release_row[bank]),
@@ -204,9 +205,17 @@ module tl_cmd_table #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ready_take)
-      ready_tag[ready_write] <= {pending_bank, pending_row[pending_bank]};
+  logic ready_clk;
+
+  clock_gate u_ready_gate (
+    .clk         (clk),
+    .enable      (ready_take),
+    .test_enable (scan_en),
+    .gclk        (ready_clk)
+  );
+
+  always_ff @(posedge ready_clk) begin
+    ready_tag[ready_write] <= {pending_bank, pending_row[pending_bank]};
   end
 
   always_comb begin
@@ -231,6 +240,7 @@ module tl_cmd_table #(
     tl_rx_row_set #(.RESET_FULL(1'b0)) u_pending (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .insert_valid (wr_done_valid && wr_done_tag[8:7] == 2'(bank)),
       .insert_row   (wr_done_tag[6:0]),
       .take         (pending_take[bank]),
@@ -249,6 +259,7 @@ module tl_cmd_table #(
 
   tl_rx_progress u_progress (
     .clk         (clk),
+    .scan_en     (scan_en),
     .clear_valid (table_write),
     .clear_row   (table_row),
     .line_valid  (read_stage),
@@ -326,13 +337,20 @@ module tl_cmd_table #(
                    : length_flip[1] ? last_high_flipped
                    : last_as_read;
 
-  always_ff @(posedge clk) begin
-    if (read_stage) begin
-      rd_info_host_tag <= read_entry[11:3];
-      rd_info_line <= line_count;
-      rd_info_last <= read_last;
-      rd_info_error <= read_uncorrected;
-    end
+  logic info_clk;
+
+  clock_gate u_info_gate (
+    .clk         (clk),
+    .enable      (read_stage),
+    .test_enable (scan_en),
+    .gclk        (info_clk)
+  );
+
+  always_ff @(posedge info_clk) begin
+    rd_info_host_tag <= read_entry[11:3];
+    rd_info_line <= line_count;
+    rd_info_last <= read_last;
+    rd_info_error <= read_uncorrected;
   end
 
   // write responses wait here for room in the response queue
@@ -345,9 +363,17 @@ module tl_cmd_table #(
   assign response_pop = (response_count != 2'd0) & rsp_room;
   assign complete_room = 3'(response_count) + 3'(complete_stage) - 3'(response_pop) <= 3'd1;
 
-  always_ff @(posedge clk) begin
-    if (complete_stage)
-      response_buffer[response_write] <= {complete_entry[11:3], complete_drain_error | complete_uncorrected};
+  logic buffer_clk;
+
+  clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (complete_stage),
+    .test_enable (scan_en),
+    .gclk        (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    response_buffer[response_write] <= {complete_entry[11:3], complete_drain_error | complete_uncorrected};
   end
 
   always_ff @(posedge clk) begin
@@ -366,9 +392,17 @@ module tl_cmd_table #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (response_pop)
-      {wr_rsp_host_tag, wr_rsp_error} <= response_buffer[response_read];
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_pop),
+    .test_enable (scan_en),
+    .gclk        (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    {wr_rsp_host_tag, wr_rsp_error} <= response_buffer[response_read];
   end
 
   // releases and error events, one edge after the check
@@ -547,11 +581,18 @@ module tl_cmd_table #(
       wr_alloc_valid <= alloc_write;
   end
 
-  always_ff @(posedge clk) begin
-    if (|alloc_write) begin
-      wr_alloc_tag <= alloc_write_tag;
-      wr_alloc_len <= alloc_write_len;
-    end
+  logic alloc_clk;
+
+  clock_gate u_alloc_gate (
+    .clk         (clk),
+    .enable      (|alloc_write),
+    .test_enable (scan_en),
+    .gclk        (alloc_clk)
+  );
+
+  always_ff @(posedge alloc_clk) begin
+    wr_alloc_tag <= alloc_write_tag;
+    wr_alloc_len <= alloc_write_len;
   end
 
   // command credits; allocations reach the counters one edge late, the same edge

@@ -126,6 +126,7 @@ module tl_pack (
   tl_tx_rsp u_rsp (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .write_valid      (wr_rsp_valid),
     .write_tag        (wr_rsp_host_tag),
     .write_error      (wr_rsp_error),

@@ -2,6 +2,7 @@ module tl_regs (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   input  logic        reg_clk,
   input  logic        reg_rst_n,
@@ -176,6 +177,7 @@ module tl_regs (
   tl_regs_file u_file (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .write_strobe         (access & access_write),
     .access_addr          (access_addr),
     .access_wdata         (access_wdata),

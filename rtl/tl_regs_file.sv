@@ -1,6 +1,7 @@
 module tl_regs_file (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        write_strobe,
   input  logic [7:0]  access_addr,
   input  logic [15:0] access_wdata,
@@ -80,16 +81,35 @@ module tl_regs_file (
   assign clear_tx_replays = write_strobe && access_addr == ADDR_TX_REPLAYS;
 
   // template enables
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  logic rx_template_en_clk;
+  logic tx_template_en_clk;
+
+  clock_gate u_rx_template_en_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_rx_template_en),
+    .test_enable (scan_en),
+    .gclk        (rx_template_en_clk)
+  );
+
+  always_ff @(posedge rx_template_en_clk) begin
+    if (!rst_n)
       cfg_rx_template_en <= 16'hFFFF;
+    else
+      cfg_rx_template_en <= access_wdata;
+  end
+
+  clock_gate u_tx_template_en_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_tx_template_en),
+    .test_enable (scan_en),
+    .gclk        (tx_template_en_clk)
+  );
+
+  always_ff @(posedge tx_template_en_clk) begin
+    if (!rst_n)
       cfg_tx_template_en <= 16'hFFFF;
-    end else begin
-      if (write_rx_template_en)
-        cfg_rx_template_en <= access_wdata;
-      if (write_tx_template_en)
-        cfg_tx_template_en <= access_wdata;
-    end
+    else
+      cfg_tx_template_en <= access_wdata;
   end
 
   // credit grants and replay window
@@ -98,32 +118,56 @@ module tl_regs_file (
   logic [5:0] cmd_credits;
   logic [7:0] wr_credits;
   logic [6:0] replay_window;
+  logic       cmd_credits_clk;
+  logic       wr_credits_clk;
+  logic       replay_window_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_cmd_credits_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_cmd_credits),
+    .test_enable (scan_en),
+    .gclk        (cmd_credits_clk)
+  );
+
+  always_ff @(posedge cmd_credits_clk) begin
     if (!rst_n) begin
       cmd_credits <= 6'd32;
       cfg_cmd_credits <= 6'd32;
-    end else if (write_cmd_credits) begin
+    end else begin
       cmd_credits <= access_wdata[5:0];
       cfg_cmd_credits <= access_wdata[5:0] > 6'd32 ? 6'd32 : access_wdata[5:0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_wr_credits_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_wr_credits),
+    .test_enable (scan_en),
+    .gclk        (wr_credits_clk)
+  );
+
+  always_ff @(posedge wr_credits_clk) begin
     if (!rst_n) begin
       wr_credits <= 8'd128;
       cfg_wr_credits <= 8'd128;
-    end else if (write_wr_credits) begin
+    end else begin
       wr_credits <= access_wdata[7:0];
       cfg_wr_credits <= access_wdata[7:0] > 8'd128 ? 8'd128 : access_wdata[7:0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_replay_window_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_replay_window),
+    .test_enable (scan_en),
+    .gclk        (replay_window_clk)
+  );
+
+  always_ff @(posedge replay_window_clk) begin
     if (!rst_n) begin
       replay_window <= 7'd64;
       cfg_replay_window <= 7'd64;
-    end else if (write_replay_window) begin
+    end else begin
       replay_window <= access_wdata[6:0];
       cfg_replay_window <= access_wdata[6:0] == 7'd0 || access_wdata[6:0] > 7'd64 ? 7'd64 : access_wdata[6:0];
     end
@@ -131,21 +175,51 @@ module tl_regs_file (
 
   // replay limit and time-out
   // a time-out of 0 is passed on unchanged and stands for 65536 cycles
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  logic replay_limit_clk;
+  logic replay_timeout_clk;
+
+  clock_gate u_replay_limit_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_replay_limit),
+    .test_enable (scan_en),
+    .gclk        (replay_limit_clk)
+  );
+
+  always_ff @(posedge replay_limit_clk) begin
+    if (!rst_n)
       cfg_replay_limit <= 4'd4;
+    else
+      cfg_replay_limit <= access_wdata[3:0];
+  end
+
+  clock_gate u_replay_timeout_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_replay_timeout),
+    .test_enable (scan_en),
+    .gclk        (replay_timeout_clk)
+  );
+
+  always_ff @(posedge replay_timeout_clk) begin
+    if (!rst_n)
       cfg_replay_timeout <= 16'd512;
-    end else begin
-      if (write_replay_limit)
-        cfg_replay_limit <= access_wdata[3:0];
-      if (write_replay_timeout)
-        cfg_replay_timeout <= access_wdata;
-    end
+    else
+      cfg_replay_timeout <= access_wdata;
   end
 
   // error injection
   // a write in the cycle of an inject_taken pulse wins, so a bit written as one stays set
-  always_ff @(posedge clk) begin
+  // the gate opens while any bit is armed rather than on inject_taken, because a taken bit is
+  // always an armed one and inject_taken comes from logic in three other units
+  logic inject_clk;
+
+  clock_gate u_inject_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_ecc_inject || |cfg_inject),
+    .test_enable (scan_en),
+    .gclk        (inject_clk)
+  );
+
+  always_ff @(posedge inject_clk) begin
     if (!rst_n)
       cfg_inject <= 6'd0;
     else if (write_ecc_inject)
@@ -157,8 +231,16 @@ module tl_regs_file (
   // status
   // an error in the cycle of a clearing write leaves the bit set
   logic link_error;
+  logic status_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (!rst_n || ev_link_error || write_status),
+    .test_enable (scan_en),
+    .gclk        (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (!rst_n)
       link_error <= 1'b0;
     else
@@ -176,9 +258,26 @@ module tl_regs_file (
   logic [15:0] rx_dropped;
   logic [15:0] tx_replays_nak;
   logic [15:0] tx_replays_timeout;
+  logic        table_corrected_clk;
+  logic        table_uncorrected_clk;
+  logic        wdb_corrected_clk;
+  logic        wdb_uncorrected_clk;
+  logic        rdb_corrected_clk;
+  logic        rdb_uncorrected_clk;
+  logic        rx_naks_clk;
+  logic        rx_dropped_clk;
+  logic        tx_replays_nak_clk;
+  logic        tx_replays_timeout_clk;
+
+  clock_gate u_table_corrected_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clear_table_ecc || ev_table_corrected),
+    .test_enable (scan_en),
+    .gclk        (table_corrected_clk)
+  );
 
   tl_regs_counter u_table_corrected (
-    .clk     (clk),
+    .clk     (table_corrected_clk),
     .rst_n   (rst_n),
     .clear   (clear_table_ecc),
     .event_a (ev_table_corrected),
@@ -186,8 +285,15 @@ module tl_regs_file (
     .count   (table_corrected)
   );
 
+  clock_gate u_table_uncorrected_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clear_table_ecc || ev_table_uncorrected),
+    .test_enable (scan_en),
+    .gclk        (table_uncorrected_clk)
+  );
+
   tl_regs_counter u_table_uncorrected (
-    .clk     (clk),
+    .clk     (table_uncorrected_clk),
     .rst_n   (rst_n),
     .clear   (clear_table_ecc),
     .event_a (ev_table_uncorrected),
@@ -195,8 +301,15 @@ module tl_regs_file (
     .count   (table_uncorrected)
   );
 
+  clock_gate u_wdb_corrected_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clear_wdb_ecc || ev_wdb_corrected),
+    .test_enable (scan_en),
+    .gclk        (wdb_corrected_clk)
+  );
+
   tl_regs_counter u_wdb_corrected (
-    .clk     (clk),
+    .clk     (wdb_corrected_clk),
     .rst_n   (rst_n),
     .clear   (clear_wdb_ecc),
     .event_a (ev_wdb_corrected),
@@ -204,8 +317,15 @@ module tl_regs_file (
     .count   (wdb_corrected)
   );
 
+  clock_gate u_wdb_uncorrected_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clear_wdb_ecc || ev_wdb_uncorrected),
+    .test_enable (scan_en),
+    .gclk        (wdb_uncorrected_clk)
+  );
+
   tl_regs_counter u_wdb_uncorrected (
-    .clk     (clk),
+    .clk     (wdb_uncorrected_clk),
     .rst_n   (rst_n),
     .clear   (clear_wdb_ecc),
     .event_a (ev_wdb_uncorrected),
@@ -213,8 +333,15 @@ module tl_regs_file (
     .count   (wdb_uncorrected)
   );
 
+  clock_gate u_rdb_corrected_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clear_rdb_ecc || ev_rdb_corrected),
+    .test_enable (scan_en),
+    .gclk        (rdb_corrected_clk)
+  );
+
   tl_regs_counter u_rdb_corrected (
-    .clk     (clk),
+    .clk     (rdb_corrected_clk),
     .rst_n   (rst_n),
     .clear   (clear_rdb_ecc),
     .event_a (ev_rdb_corrected),
@@ -222,8 +349,15 @@ module tl_regs_file (
     .count   (rdb_corrected)
   );
 
+  clock_gate u_rdb_uncorrected_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clear_rdb_ecc || ev_rdb_uncorrected),
+    .test_enable (scan_en),
+    .gclk        (rdb_uncorrected_clk)
+  );
+
   tl_regs_counter u_rdb_uncorrected (
-    .clk     (clk),
+    .clk     (rdb_uncorrected_clk),
     .rst_n   (rst_n),
     .clear   (clear_rdb_ecc),
     .event_a (ev_rdb_uncorrected),
@@ -231,8 +365,15 @@ module tl_regs_file (
     .count   (rdb_uncorrected)
   );
 
+  clock_gate u_rx_naks_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clear_rx_errors || ev_rx_nak),
+    .test_enable (scan_en),
+    .gclk        (rx_naks_clk)
+  );
+
   tl_regs_counter u_rx_naks (
-    .clk     (clk),
+    .clk     (rx_naks_clk),
     .rst_n   (rst_n),
     .clear   (clear_rx_errors),
     .event_a (ev_rx_nak),
@@ -240,8 +381,15 @@ module tl_regs_file (
     .count   (rx_naks)
   );
 
+  clock_gate u_rx_dropped_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clear_rx_errors || ev_rx_dropped_flit || ev_rx_dropped_chunk),
+    .test_enable (scan_en),
+    .gclk        (rx_dropped_clk)
+  );
+
   tl_regs_counter u_rx_dropped (
-    .clk     (clk),
+    .clk     (rx_dropped_clk),
     .rst_n   (rst_n),
     .clear   (clear_rx_errors),
     .event_a (ev_rx_dropped_flit),
@@ -249,8 +397,15 @@ module tl_regs_file (
     .count   (rx_dropped)
   );
 
+  clock_gate u_tx_replays_nak_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clear_tx_replays || ev_tx_replay_nak),
+    .test_enable (scan_en),
+    .gclk        (tx_replays_nak_clk)
+  );
+
   tl_regs_counter u_tx_replays_nak (
-    .clk     (clk),
+    .clk     (tx_replays_nak_clk),
     .rst_n   (rst_n),
     .clear   (clear_tx_replays),
     .event_a (ev_tx_replay_nak),
@@ -258,8 +413,15 @@ module tl_regs_file (
     .count   (tx_replays_nak)
   );
 
+  clock_gate u_tx_replays_timeout_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clear_tx_replays || ev_tx_replay_timeout),
+    .test_enable (scan_en),
+    .gclk        (tx_replays_timeout_clk)
+  );
+
   tl_regs_counter u_tx_replays_timeout (
-    .clk     (clk),
+    .clk     (tx_replays_timeout_clk),
     .rst_n   (rst_n),
     .clear   (clear_tx_replays),
     .event_a (ev_tx_replay_timeout),

@@ -1,6 +1,7 @@
 module tl_rx_free_list (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       take,
   input  logic       release_valid,
   input  logic [6:0] release_row,
@@ -23,6 +24,7 @@ module tl_rx_free_list (
   tl_rx_row_set #(.RESET_FULL(1'b1)) u_rows (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .insert_valid (release_valid),
     .insert_row   (release_row),
     .take         (take),

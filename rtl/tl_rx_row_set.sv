@@ -3,6 +3,7 @@ module tl_rx_row_set #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       insert_valid,
   input  logic [6:0] insert_row,
   input  logic       take,
@@ -40,14 +41,28 @@ module tl_rx_row_set #(
       inserted[insert_row] = 1'b1;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // members change only on reset, an insert or a refill
+  logic members_clk;
+
+  clock_gate u_members_gate (
+    .clk         (clk),
+    .enable      (!rst_n || insert_valid || refill),
+    .test_enable (scan_en),
+    .gclk        (members_clk)
+  );
+
+  always_ff @(posedge members_clk) begin
+    if (!rst_n)
       members <= {128{RESET_FULL}};
-      held <= '0;
-    end else begin
+    else
       members <= (members & ~searched) | inserted;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      held <= '0;
+    else
       held <= held - 2'(take) + 2'(refill);
-    end
   end
 
   always_ff @(posedge clk) begin

@@ -4,6 +4,7 @@ module tl_tx_rsp #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             write_valid,
   input  logic [8:0]       write_tag,
@@ -20,7 +21,7 @@ module tl_tx_rsp #(
   output logic             rsp_room_next
 );
 
-  logic [10:0]         entry [DEPTH];
+  wire  [10:0]           entry [DEPTH];
   logic [INDEX_BITS-1:0] head;
   logic [INDEX_BITS-1:0] tail;
   logic [INDEX_BITS:0]   count;
@@ -34,11 +35,29 @@ module tl_tx_rsp #(
   assign read_word = {read_error, read_tag, 1'b0};
   assign write_word = {write_error, write_tag, 1'b1};
 
-  always_ff @(posedge clk) begin
-    if (read_valid)
-      entry[tail] <= read_word;
-    if (write_valid)
-      entry[tail + INDEX_BITS'(read_valid)] <= write_word;
+  // the write goes to the entry after the read's, and the enable decodes tail directly to
+  // keep the adder out of it
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    logic        read_here;
+    logic        write_here;
+    logic [10:0] word;
+
+    assign read_here = read_valid && tail == INDEX_BITS'(i);
+    assign write_here = write_valid && (read_valid ? tail == INDEX_BITS'(i - 1) : tail == INDEX_BITS'(i));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_here || write_here),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= read_here ? read_word : write_word;
+    end
+
+    assign entry[i] = word;
   end
 
   assign popped = chosen_valid ? chosen_rsp_slots : 3'd0;

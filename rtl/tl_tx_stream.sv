@@ -54,7 +54,7 @@ module tl_tx_stream #(
   logic [LINE_BITS:0]   allocated;
 
   // read error, carried per host tag across the lines of a read
-  logic [511:0] tag_error;
+  wire  [511:0] tag_error;
   logic         tag_error_prior;
   logic         read_error_so_far;
   logic         update_valid;
@@ -77,8 +77,26 @@ module tl_tx_stream #(
       update_tag <= line_host_tag;
       update_error <= read_error_so_far;
     end
-    if (update_valid)
-      tag_error[update_tag] <= update_error;
+  end
+
+  for (genvar g = 0; g < 16; g++) begin : g_error
+    logic        error_clk;
+    logic [31:0] flags;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (update_valid && update_tag[8:5] == 4'(g)),
+      .test_enable (scan_en),
+      .gclk        (error_clk)
+    );
+
+    always_ff @(posedge error_clk) begin
+      for (int tag = 0; tag < 32; tag++)
+        if (update_valid && update_tag == 9'(32 * g + tag))
+          flags[tag] <= update_error;
+    end
+
+    assign tag_error[32 * g +: 32] = flags;
   end
 
   for (genvar i = 0; i < LINES; i++) begin : g_entry

@@ -3,6 +3,7 @@ module tl_unpack #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   lrx_valid,
   output logic                   lrx_ready,
@@ -39,7 +40,7 @@ module tl_unpack #(
 
   // port register and skid, two entries in a ring
   logic [1:0]            entry_valid;
-  logic [1:0][511:0]     entry_flit;
+  wire  [1:0][511:0]     entry_flit;
   logic [1:0]            entry_take;
   logic [1:0][2:0]       entry_headers;
   logic                  write_entry;
@@ -50,11 +51,23 @@ module tl_unpack #(
 
   assign transfer = lrx_valid & lrx_ready;
 
-  // a free entry captures every cycle, so lrx_valid reaches only two flops
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 2; entry++)
-      if (write_entry == 1'(entry) && !entry_valid[entry])
-        entry_flit[entry] <= lrx_flit;
+  // a free entry captures every cycle, so lrx_valid reaches only two flops and no gate enable
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic         entry_clk;
+    logic [511:0] flit;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_entry == 1'(i) && !entry_valid[i]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      flit <= lrx_flit;
+    end
+
+    assign entry_flit[i] = flit;
   end
 
   // sequence check in arrival order
