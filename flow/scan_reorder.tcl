@@ -26,29 +26,42 @@ proc output_net {inst pin} {
   return [[$inst findITerm $pin] getNet]
 }
 
-# the next flop of a chain, also behind the buffers and inverter pairs that repair put on the link
-proc next_flop {net depth {inverted 0}} {
-  if {!$inverted} {
-    foreach term [$net getITerms] {
-      if {[[$term getMTerm] getName] eq "SI"} {
-        return [$term getInst]
+# The next flop of a chain, also behind the buffers and inverter pairs that repair put on the
+# link. Repair can bury a link deep in the buffer tree of a flop that also drives wide logic (run
+# route-14: eight levels under a read-bank select), so the search is breadth first and has no
+# depth limit. Only a scan link reaches an SI pin through buffers and inverters alone.
+proc next_flop {net} {
+  set level [list [list $net 0]]
+  set seen [dict create]
+  while {[llength $level] > 0} {
+    set following {}
+    foreach item $level {
+      lassign $item net inverted
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      if {!$inverted} {
+        foreach term [$net getITerms] {
+          if {[[$term getMTerm] getName] eq "SI"} {
+            return [$term getInst]
+          }
+        }
+      }
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {![$term isInputSignal] || ![regexp {^(BUF|INV)} $master]} {
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+          continue
+        }
+        lappend following [list $output [expr {[string match INV* $master] ? !$inverted : $inverted}]]
       }
     }
-  }
-  if {$depth == 0} {
-    return ""
-  }
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    set master [[$inst getMaster] getName]
-    if {![$term isInputSignal] || ![regexp {^(BUF|INV)} $master]} {
-      continue
-    }
-    set flip [expr {[string match INV* $master] ? !$inverted : $inverted}]
-    set found [next_flop [[$inst findITerm Y] getNet] [expr {$depth - 1}] $flip]
-    if {$found ne ""} {
-      return $found
-    }
+    set level $following
   }
   return ""
 }
@@ -59,7 +72,7 @@ proc chain_flops {index} {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set flops {}
   while {1} {
-    set next [next_flop $net 6]
+    set next [next_flop $net]
     if {$next eq ""} {
       break
     }
@@ -102,51 +115,97 @@ proc remove_idle_buffers {} {
 
 # The chains were cut by location before the clock tree existed, so neighbours on a chain often
 # hang on different leaves of the tree, and every such link needed hold buffers. Each chain keeps
-# its flops, which are now taken leaf by leaf: leaves in the strip's order (up the west half, down
-# the east half), and the flops of a leaf nearest first.
-proc leaf_order {flops} {
-  set leaves [dict create]
-  foreach inst $flops {
-    set clock_net [[$inst findITerm CLK] getNet]
-    dict lappend leaves [$clock_net getName] $inst
+# its flops, which are now taken down the clock tree: from the root, each branch in turn, the one
+# nearest the last flop first, and the flops of a leaf nearest first. Two flops of a link then hang
+# on one leaf or on sibling branches, whose clocks part low in the tree. In route-13, ordered by
+# location, 714 of the 723 links with hold buffers had clocks that parted three or more levels up.
+proc clock_parent {net} {
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    foreach pin {A CLK} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [$input getNet]
+      }
+    }
   }
-  set groups {}
-  foreach {name members} $leaves {
+  return ""
+}
+
+proc leaf_order {flops} {
+  set members [dict create]
+  set children [dict create]
+  set points [dict create]
+  set roots {}
+  foreach inst $flops {
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend members [$net getName] $inst
+    set child ""
+    while {$net ne ""} {
+      set name [$net getName]
+      dict lappend points $name [centre $inst]
+      if {$child ne "" && (![dict exists $children $name] || [lsearch -exact [dict get $children $name] $child] < 0)} {
+        dict lappend children $name $child
+      }
+      set child $name
+      set net [clock_parent $net]
+    }
+    if {[lsearch -exact $roots $child] < 0} {
+      lappend roots $child
+    }
+  }
+  set centroids [dict create]
+  dict for {name list} $points {
     set x 0
     set y 0
-    foreach inst $members {
-      lassign [centre $inst] cx cy
-      incr x $cx
-      incr y $cy
+    foreach point $list {
+      incr x [lindex $point 0]
+      incr y [lindex $point 1]
     }
-    lappend groups [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] $members]
+    dict set centroids $name [list [expr {$x / [llength $list]}] [expr {$y / [llength $list]}]]
   }
-  set groups [lsort -integer -index 0 $groups]
-  set half [expr {[llength $groups] / 2}]
-  set west [lsort -integer -increasing -index 1 [lrange $groups 0 [expr {$half - 1}]]]
-  set east [lsort -integer -decreasing -index 1 [lrange $groups $half end]]
+
   set order {}
-  set here [list 0 0]
-  foreach group [concat $west $east] {
-    set left [lindex $group 2]
-    if {[llength $order] == 0} {
-      set here [centre [lindex $left 0]]
-    }
-    while {[llength $left] > 0} {
-      set best 0
-      set best_distance -1
-      for {set k 0} {$k < [llength $left]} {incr k} {
-        set d [distance $here [centre [lindex $left $k]]]
-        if {$best_distance < 0 || $d < $best_distance} {
-          set best $k
-          set best_distance $d
+  set here [centre [lindex $flops 0]]
+  set stack [lreverse $roots]
+  while {[llength $stack] > 0} {
+    set name [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $members $name]} {
+      set left [dict get $members $name]
+      while {[llength $left] > 0} {
+        set best 0
+        set best_distance -1
+        for {set k 0} {$k < [llength $left]} {incr k} {
+          set d [distance $here [centre [lindex $left $k]]]
+          if {$best_distance < 0 || $d < $best_distance} {
+            set best $k
+            set best_distance $d
+          }
         }
+        set inst [lindex $left $best]
+        lappend order $inst
+        set here [centre $inst]
+        set left [lreplace $left $best $best]
       }
-      set inst [lindex $left $best]
-      lappend order $inst
-      set here [centre $inst]
-      set left [lreplace $left $best $best]
     }
+    # branches nearest the last flop first: pushed farthest first
+    set branches {}
+    if {![dict exists $children $name]} {
+      continue
+    }
+    foreach child [dict get $children $name] {
+      lappend branches [list [distance $here [dict get $centroids $child]] $child]
+    }
+    foreach branch [lsort -integer -decreasing -index 0 $branches] {
+      lappend stack [lindex $branch 1]
+    }
+  }
+  if {[llength $order] != [llength $flops]} {
+    error "the tree order holds [llength $order] of [llength $flops] flops"
   }
   return $order
 }
@@ -177,9 +236,25 @@ proc leaf_changes {order} {
   return $changes
 }
 
+# every scan flop must be found on a chain, or a link that the walk missed would be left behind
+set scan_flop_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+    incr scan_flop_count
+  }
+}
 set chain_count [expr {$scan_chains_core + 1}]
+set chained {}
 for {set index 0} {$index < $chain_count} {incr index} {
-  set flops [chain_flops $index]
+  lappend chained [chain_flops $index]
+}
+set chained_count [llength [join $chained]]
+if {$chained_count != $scan_flop_count} {
+  error "the chains hold $chained_count of $scan_flop_count scan flops"
+}
+
+for {set index 0} {$index < $chain_count} {incr index} {
+  set flops [lindex $chained $index]
   set buffer [$block findInst "scan_out_buffer_$index"]
   if {[llength $flops] == 0 || $buffer eq "NULL"} {
     error "chain $index is not stitched as the scan stage leaves it"
