@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Findings DR-1 to DR-9 come
-from the first review and SR-1 to SR-5 from a second one. Each fault below was
+from the first review and SR-1 to SR-5 from a second one. CG-1 to CG-5 come
+from the review of the clock gating plan of release 1.1 (doc/clock_gating.rst),
+before its RTL was written; for CG-1 to CG-3 each fault was also built into a
+copy of the release 1.1 RTL and run against the testbench (run cg-faults). Each fault below was
 shown with a failing case, and each has the test or run that covers it. Run
 names are the testbench runs (``+test=NAME``) and the flow's records in runs/.
 
@@ -134,3 +137,40 @@ names are the testbench runs (``+test=NAME``) and the flow's records in runs/.
      - Lines alternate banks in arrival order, and a read that meets a write
        in its bank waits one cycle.
      - ``workload``: a phase that starts from full read and write buffers.
+   * - CG-1
+     - The injection register's gate opened only on a register write, so an
+       armed injection bit was never cleared once taken: every later table
+       write was corrupted and ``ECC_INJECT`` read back 1.
+     - high
+     - The gate also opens while any injection bit is armed, which covers
+       every clearing, since a taken bit is always an armed one.
+     - ``ecc``: the fault gave 22 errors (run cg-faults).
+   * - CG-2
+     - The status register's gate opened only on a write to ``STATUS``, so
+       ``link_error`` was never set by its event.
+     - high
+     - The gate also opens on the link error event.
+     - ``replay`` and ``regs``: the fault gave 4 and 2 errors (run cg-faults).
+   * - CG-3
+     - The register file's gates left out reset, so the registers kept X or
+       their last written values through a core reset; and the receive error
+       counter was enabled by one of its two drop events only.
+     - high
+     - Every register file gate opens in reset, and each counter's gate opens
+       on every one of its events and on its clearing write.
+     - ``regs`` and ``reset_core``: the fault without reset gave 4,860 and 42
+       errors (run cg-faults). The second drop event was not built as a
+       fault.
+   * - CG-4
+     - The plan said scan capture clocks every register as before, but in
+       capture ``scan_en`` is low and the gates follow their enables.
+     - low
+     - The plan now holds the gates open in shift only, and relies on complete
+       enables for capture.
+     - Text only. The scan shift simulation of the release 1.1 netlist shifts
+       through every chain.
+   * - CG-5
+     - The plan's power figures named no recorded run.
+     - low
+     - They come from run power-1.0 (runs/power.rst).
+     - Text only.

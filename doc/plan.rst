@@ -270,11 +270,16 @@ nets have no timing arcs, so the flow lifts that case analysis for its slew and
 load repair.
 
 Once the clock tree is built, each chain keeps its flops but is stitched again
-leaf by leaf: the leaves in the order of the chain's strip, and the flops of a
-leaf nearest first. A link between flops of one leaf needs no hold buffer,
-while a link between leaves of different branches often needed three. This
-cut the links that change leaf from about 15,500 to 1,600 and the hold buffers
-from 13,600 to 7,200 in run route-1.
+leaf by leaf, and the flops of a leaf nearest first. A link between flops of
+one leaf needs no hold buffer, while a link between leaves of different
+branches often needed three. Ordering the leaves by the chain's strip cut the
+links that change leaf from about 15,500 to 1,600 and the hold buffers from
+13,600 to 7,200 in run route-1. Since release 1.1 the leaves are taken down the
+clock tree, each branch in turn and the nearest first, so that the two flops
+of a link hang on one leaf or on sibling branches: route-16 holds 8,289 hold
+buffers against 9,759 in route-15, ordered by the strip. The walk that finds
+a chain's flops follows every buffer and inverter behind a flop's output, and
+the stage fails unless the chains hold every scan flop.
 
 Floorplan
 ---------
