@@ -164,13 +164,15 @@ set macro_clock_stub_delay 0.3
 # M7 have no cell pins to reach and keep no reserve, and M4 keeps less.
 set layer_adjustment 0.25
 set layer_adjustments {M2 0.30 M4 0.15 M5 0.20 M6 0.0 M7 0.0}
-# the kit update adds wire capacitance that resizing must absorb, so setup is repaired to a
-# margin of about 20 ps at the slow corner
-set setup_margin 20
+# The kit update adds wire capacitance that resizing must absorb, so setup is repaired to a
+# margin of 30 ps at the slow corner, here and after routing. With 20 and 15 ps, the gated RTL of
+# release 1.1 closed at 17.5 ps and its ECO missed by 6.3 ps (route-16); with 30 it closed at
+# 22.6 ps and the ECO at 10.2 ps (route-17). 40 gave less (route-16m).
+set setup_margin 30
 
 # detailed route
 set extraction_rules $platform_dir/rcx_patterns.rules
-set routed_setup_margin 15
+set routed_setup_margin 30
 set routed_hold_margin 2
 # each threshold's own fillers, since a gap takes the implant of the cells beside it
 set filler_cells {DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
