@@ -97,7 +97,8 @@ only with its valid, and are left for a later release.
 Results
 -------
 
-On route-16 the sign-off's power check reads 97.4 mW at TT against 103.6 mW
-for release 1.0 (runs/power.rst, which breaks both down by group). The twelve
+On route-17, release 1.1's frozen design, the sign-off's power check reads
+98.0 mW at TT against 103.6 mW for release 1.0, and 99.1 mW on its ECO database
+against 104.9 mW (runs/power.rst, which breaks them down by group). The twelve
 testbench runs pass, and each fault that the review found, built into a copy
 of the RTL, fails at least one of them (doc/design_review.rst, CG-1 to CG-3).

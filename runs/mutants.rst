@@ -157,3 +157,35 @@ sign-off round confirmed each catch. The two remaining misses in coverage
 (``tl_cmd_table.sv`` lines 442 and 444, a backlog of more than three ECC events)
 need four or more cycles in a row with two corrected table checks each, and no
 run reaches them.
+
+Release 1.1
+-----------
+
+The testbench is locked for release 1.1, so a mutant that survives the gated
+RTL cannot get a better test here and is listed in tb/pending. Run func-1.1
+(``signoff run --only design,bench,mutants,coverage`` on the RTL of commit
+dd3bace) passed every check. The draw follows the RTL, so it changed with the
+gates: 28 of 30 over all modules (one more proved equivalent) and 18 of 20 in
+control logic, against 26 and 14 needed; lines 99.7% and branches 98.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why it survives
+   * - 1
+     - ``done_valid`` stuck at 0 in the progress counters of group 5
+     - Only a write drained with an error writes anything but zero through
+       this path, and no run drains such a write with a tag in tags 160 to
+       191. In release 1.0 one always block held every counter, so a mutant
+       there reached all 512.
+   * - 102
+     - the completion tag compare of group 8 stuck at 0
+     - as mutant 1, for tags 256 to 287
+   * - 109
+     - the completion tag compare of group 3 inverted
+     - not caught by any run; not traced further
+   * - 17
+     - a clock gate's clock inverted
+     - as in release 1.0

@@ -311,3 +311,69 @@ repair, DRC the router's markers left. Area is the design area including the
      - as route-13
      - 33,279
      - power.rst
+   * - route-14
+     - dd3bace (gated RTL of release 1.1)
+     - GDS; scan chain 7 broken (``make scan-shift`` failed): power-14 read
+       97.62 mW
+     - +17.3
+     - 0.0
+     - +5.0
+     - not kept
+     - 0
+     - 33,436
+     - power.rst
+   * - route-15
+     - dd3bace
+     - GDS, the chain walk without a depth limit: every chain shifts
+     - +23.5
+     - 0.0
+     - +5.4
+     - 73
+     - 0
+     - 33,332
+     - power.rst
+   * - route-16
+     - dd3bace
+     - GDS and ECO, chains down the clock tree: 8,289 hold buffers, 97.42 mW
+       (power-16); the ECO missed setup by 6.3 ps
+     - +17.5
+     - 0.0
+     - +4.7
+     - 91
+     - 0
+     - 33,251
+     - power.rst
+   * - route-16h
+     - dd3bace
+     - GDS, hold repaired after global route only: 7,752 hold buffers,
+       97.53 mW; not kept
+     - +17.0
+     - 0.0
+     - +3.7
+     - 77
+     - 0
+     - 33,230
+     - power.rst
+   * - route-16m
+     - dd3bace
+     - GDS and ECO, setup margins of 40 ps: ECO +8.3 ps, hold +3.0 ps at FF;
+       not kept
+     - +19.6
+     - 0.0
+     - +2.6
+     - 84
+     - 0
+     - 33,279
+     - power.rst
+   * - route-17
+     - dd3bace
+     - GDS and ECO, setup margins of 30 ps: the ECO closed at +10.2 ps and
+       +7.3 ps of hold at FF with 31 other changes (0.03%); release 1.1's
+       databases
+     - +22.6
+     - 0.0
+     - +6.4
+     - 119
+     - 0
+     - 33,353
+     - power.rst
