@@ -5,7 +5,7 @@ SHELL := /bin/bash
 BUILD := build
 THREADS ?= 4
 CONFIG := signoff/knickpoint_tl.toml
-PENDING := signoff/pending
+PENDING := tb/pending
 SIGNOFF_OUT := $(BUILD)/signoff
 
 include tools/tools.mk
@@ -66,7 +66,7 @@ signoff-coverage: $(MACRO_VIEWS)
 early: $(PLACED_DEF) $(MACRO_VIEWS)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-# negative placed slack passes only while signoff/pending lists it
+# negative placed slack passes only while tb/pending lists it
 slack-gate: $(PLACED_DEF) slack-gate-selftest
 	python3 scripts/slack_gate.py $(PNR_DIR)/reports/placed_timing.rpt placed_setup_slack $(PENDING)
 
@@ -76,7 +76,7 @@ slack-gate-selftest:
 	! python3 scripts/slack_gate.py tests/cases/slack_unparsed.rpt placed_setup_slack tests/cases/pending_empty
 
 # routed timing at both corners, router markers, opens and antennas; a miss passes only while
-# signoff/pending lists it
+# tb/pending lists it
 ROUTED_TIMING := $(PNR_DIR)/reports/final_timing.rpt
 ROUTE_SUMMARY := $(PNR_DIR)/reports/route_summary.rpt
 

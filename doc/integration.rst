@@ -645,7 +645,7 @@ the frozen layout and for the ECO layout.
 * The static drop at the macros: both sign-offs report 53.7 to 53.9 mV at the
   command-table register files against 21 mV, and say SIGNOFF OPEN. The
   analysis's resistor network leaves out the M9 strap at each macro's edge
-  (runs/closure.rst), so the row in signoff/pending starts with 'tool:'. The
+  (runs/closure.rst), so the row in tb/pending starts with 'tool:'. The
   project's estimate, ``make macro-drop``, gives at most 18.3 mV on the frozen
   layout and 18.4 mV on the ECO layout. It is an estimate, not an analysis of
   the network: a chip-level drop analysis of the block should check the
