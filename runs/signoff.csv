@@ -13,9 +13,9 @@ knickpoint_tl,exceptions,16
 knickpoint_tl,hold_slack_ns,0.005188
 knickpoint_tl,max_delays_ns,0.7407
 knickpoint_tl,period_ns,0.7407
-knickpoint_tl,power_mw,103.644
+knickpoint_tl,power_mw,97.9574
 knickpoint_tl,setup_slack_ns,0.022967
-knickpoint_tl,synth_cells,76923
+knickpoint_tl,synth_cells,75535
 knickpoint_tl,timed_endpoints,92947
 knickpoint_tl,wire_length_um,1.18052e+06
 knickpoint_tl_eco,bench_banks_peak_at_mc,256
@@ -32,8 +32,8 @@ knickpoint_tl_eco,exceptions,16
 knickpoint_tl_eco,hold_slack_ns,0.006815
 knickpoint_tl_eco,max_delays_ns,0.7407
 knickpoint_tl_eco,period_ns,0.7407
-knickpoint_tl_eco,power_mw,104.851
+knickpoint_tl_eco,power_mw,99.107
 knickpoint_tl_eco,setup_slack_ns,0.016731
-knickpoint_tl_eco,synth_cells,76923
+knickpoint_tl_eco,synth_cells,75535
 knickpoint_tl_eco,timed_endpoints,92947
 knickpoint_tl_eco,wire_length_um,1.18856e+06
