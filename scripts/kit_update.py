@@ -701,6 +701,8 @@ def main():
         else:
             count(arguments)
     except KitError as error:
+        # the progress lines go first, so the error stays the log's last line when stdout is buffered
+        sys.stdout.flush()
         print("kit update: %s" % error, file=sys.stderr)
         if arguments.command == "update":
             shutil.rmtree(arguments.out.rstrip("/") + ".new", ignore_errors=True)
