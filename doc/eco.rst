@@ -441,3 +441,17 @@ leaves out the M9 strap at each macro's edge, and the ECO keeps the grid
 16.1 mV. The sign-off's setup slack at SS (+16.7 ps) is 5.5 ps above the
 flow's +11.2 ps; its power is 104.9 mW, 1.2 mW above the frozen design's, and
 its clock skew 38.4 ps.
+
+Release 1.1
+-----------
+
+Release 1.1 runs the same stages, unchanged, on its own frozen design,
+route-17. The kit update swapped 2,695 banned instances, and the repair left 31
+other changes (18 resized and 13 added cells, 0.03% of 96,190). No macro,
+pin or pass-through flop moved, and the pin order matches doc/pin_order.csv.
+The flow's figures at the end are +10.2 ps of setup at SS and +7.3 ps of hold
+at FF, and the sign-off's power check reads 99.11 mW (run power-17e). The
+first gated layout, route-16, closed at 17.5 ps, and the same stages left its
+ECO 6.3 ps short of setup, which is why release 1.1 repairs setup to a 30 ps
+margin (runs/power.rst). The whole ECO sign-off of release 1.1 has not been
+run yet.

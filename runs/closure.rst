@@ -415,3 +415,57 @@ coordinate order, so a via node off the centre line takes the links of the
 centre-line nodes beside it. The fault appears where a strap has via nodes off
 its centre line beside a stretch with centre-line nodes only, which is where
 the M8 grid stops at each macro's edge. The pending rows say so (commit 83df9c6).
+
+Signoff-4: release 1.0.1 from a clean checkout
+----------------------------------------------
+
+``make signoff`` on a clean clone of commit 83df9c6 (release 1.0.1), with an
+empty build folder and HOME and four threads, started at 15:50 and rebuilt
+route-13 bit for bit (final.odb and final.def as before) and eco-1 (115 other
+changes, setup +11.2 ps and hold +5.2 ps in the flow, as before). Every project
+check passed, among them the utilization report on the freeze outline (62.8%
+beside 62%) and ``make macro-drop`` (18.3 mV). The frozen design's whole
+sign-off ran every check to its end in 70 minutes:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 624 s      setup_slack_ns 0.029952, hold_slack_ns 0.006117
+   PASS  power        4 of 4 items passed, 1258 s       power_mw 103.64
+   OPEN  ir           0 of 2 items passed, 1452 s       53.7 and 53.8 mV, the 'tool:' rows
+   PASS  exceptions   3 of 3 items passed, 4156 s
+   PASS  clocks       16 of 16 items passed, 4157 s
+   PASS  constrained  19 of 19 items passed, 4158 s
+   PASS  sdc          23 of 23 items passed, 4167 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN knickpoint_tl (not signed off): 28 passed; open: ir
+
+Its timing audits at func/SS and shift/SS ran from 16:15 to 17:15 and 17:13,
+within the new 200 minutes.
+
+The ECO build, the views and every ECO check passed. The ECO's whole sign-off
+started at 17:26 and was stopped at 17:45 by the kernel's out-of-memory
+killer (``Killed signoff run``): side runs of the release 1.1 work, among them
+two routing checks of about 7 GB each, had filled the 47 GB of the machine.
+``make signoff`` therefore ended with ``signoff: not passed:
+signoff:knickpoint_tl signoff:knickpoint_tl_eco macro-drop-eco``, the last
+because the drop files were missing. The ECO's sign-off was then run alone in
+the same clone at 18:17 (``signoff run signoff/knickpoint_tl_eco.toml --out
+build/signoff/knickpoint_tl_eco``, then ``make macro-drop-eco``):
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 472 s
+   PASS  slack        42 of 42 items passed, 434 s     setup_slack_ns 0.016731, hold_slack_ns 0.006815
+   PASS  power        4 of 4 items passed, 883 s       power_mw 104.85
+   OPEN  ir           0 of 2 items passed, 1164 s      53.8 and 53.9 mV, the 'tool:' rows
+   PASS  exceptions   3 of 3 items passed, 3488 s
+   PASS  clocks       16 of 16 items passed, 3489 s
+   PASS  constrained  19 of 19 items passed, 3489 s
+   PASS  sdc          23 of 23 items passed, 3498 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN knickpoint_tl_eco (not signed off): 29 passed; open: ir
+
+``make macro-drop-eco`` then passed at 18.4 mV. So release 1.0.1 gives SIGNOFF
+OPEN with only the 'tool:' rows on both databases, every check run to its end,
+and every project check passing. The frozen sign-off took 70 minutes and the
+ECO's 58, against the audit's 200-minute time-out.

@@ -377,3 +377,27 @@ repair, DRC the router's markers left. Area is the design area including the
      - 0
      - 33,353
      - power.rst
+   * - clocks-17
+     - dd3bace (route-17)
+     - ``signoff run --only clocks``: 16 of 16 passed in 5,368 s on a loaded
+       machine; port-register skew 26.4 ps, clock skew 47.1 ps, slew 23.4 ps
+     - not judged
+     - not judged
+     - not judged
+     - 119
+     - 0
+     - 33,353
+     - power.rst
+   * - signoff-4
+     - 0ec21e7 (clean clone of 83df9c6, release 1.0.1)
+     - ``make signoff``: route-13 and eco-1 rebuilt, every project check
+       passed, frozen SIGNOFF OPEN (28 passed, ir open); the ECO sign-off,
+       killed by the kernel at 17:45 for memory, run again alone: SIGNOFF
+       OPEN (29 passed, ir open)
+     - +22.7
+     - 0.0
+     - +5.5
+     - 43
+     - 0
+     - 33,279
+     - closure.rst
