@@ -401,3 +401,15 @@ repair, DRC the router's markers left. Area is the design area including the
      - 0
      - 33,279
      - closure.rst
+   * - ci-1.1
+     - dd3bace (clean clone of f426ecd, release 1.1)
+     - ``make ci`` with an empty environment and HOME: every check passed in
+       24 minutes; the flow rebuilt route-17 bit for bit (final.def and
+       final.odb equal to route-17's)
+     - +22.6
+     - 0.0
+     - +6.4
+     - 119
+     - 0
+     - 33,353
+     - closure.rst
