@@ -469,3 +469,17 @@ build/signoff/knickpoint_tl_eco``, then ``make macro-drop-eco``):
 OPEN with only the 'tool:' rows on both databases, every check run to its end,
 and every project check passing. The frozen sign-off took 70 minutes and the
 ECO's 58, against the audit's 200-minute time-out.
+
+Release 1.1 layouts
+-------------------
+
+The gated RTL (commit dd3bace) went through the same flow. Route-14 broke scan
+chain 7: repair had buried a link eight buffers deep in a select flop's fan-out
+tree, beyond the chain walk's six levels, and ``make scan-shift`` failed. The
+walk lost its depth limit and the stage now checks that the chains hold every
+scan flop (route-15). Ordering the chains down the clock tree took the hold
+buffers from 9,759 to 8,289 (route-16), but its ECO missed setup by 6.3 ps.
+Setup margins of 30 ps gave route-17, whose ECO closed with 31 other changes.
+runs/power.rst records the power of each and what did not pay. Runs ci-1.1 and
+signoff-5 rebuilt route-17 bit for bit from clean clones of the release
+commit f426ecd (final.def sha256 75331bec..., final.odb e1a424b3...).
