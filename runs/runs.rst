@@ -413,3 +413,15 @@ repair, DRC the router's markers left. Area is the design area including the
      - 0
      - 33,353
      - closure.rst
+   * - signoff-5
+     - dd3bace (clean clone of f426ecd, release 1.1)
+     - ``make signoff``: route-17 rebuilt, every project check passed; frozen
+       SIGNOFF FAIL on ``record`` alone (two figures of release 1.0 in
+       runs/signoff.csv), ir open; the ECO part not ended when recorded
+     - +23.5
+     - 0.0
+     - +6.3
+     - 119
+     - 0
+     - 33,353
+     - closure.rst
