@@ -418,9 +418,9 @@ repair, DRC the router's markers left. Area is the design area including the
      - ``make signoff``: route-17 rebuilt, every project check passed; frozen
        SIGNOFF FAIL on ``record`` alone (two figures of release 1.0 in
        runs/signoff.csv), ir open; the ECO part not ended when recorded
-     - +23.5
+     - +22.6
      - 0.0
-     - +6.3
+     - +6.4
      - 119
      - 0
      - 33,353
