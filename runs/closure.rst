@@ -510,5 +510,15 @@ routing,slack,electrical --record`` runs on route-17 and its ECO were killed by
 the kernel for memory (17:45) and not repeated, and the excepted endpoints
 were taken to be unchanged without a run. The 54 new excepted endpoints are
 presumably the new gates' enables that the reset's bounded paths reach; they
-were not listed. The ECO part of the run was still going when this was
-written.
+were not listed.
+
+The ECO was rebuilt with 31 other changes and passed every ECO check. Its
+whole sign-off took 55 minutes and said SIGNOFF FAIL knickpoint_tl_eco: 28
+passed, ``ir`` open at 53.5 and 53.6 mV, and ``record`` failed on
+``excepted_endpoints: 4218, recorded as 4164`` alone (its wire length,
+1.2070e6 um, lies within 2% of the recorded 1.18856e6). Setup +16.9 ps, hold
++7.2 ps, power 99.11 mW, port skew 27.2 ps; ``make macro-drop-eco`` passed at
+19.0 mV. The target ended ``signoff: not passed: signoff:knickpoint_tl
+signoff:knickpoint_tl_eco``. With ``signoff run --only routing,exceptions
+--record`` on both databases, the records would match release 1.1; that and a
+new ``make signoff`` were not run for lack of time.

@@ -417,7 +417,8 @@ repair, DRC the router's markers left. Area is the design area including the
      - dd3bace (clean clone of f426ecd, release 1.1)
      - ``make signoff``: route-17 rebuilt, every project check passed; frozen
        SIGNOFF FAIL on ``record`` alone (two figures of release 1.0 in
-       runs/signoff.csv), ir open; the ECO part not ended when recorded
+       runs/signoff.csv), ir open; ECO SIGNOFF FAIL on ``record`` alone
+       (excepted endpoints), ir open
      - +22.6
      - 0.0
      - +6.4
