@@ -521,4 +521,6 @@ passed, ``ir`` open at 53.5 and 53.6 mV, and ``record`` failed on
 19.0 mV. The target ended ``signoff: not passed: signoff:knickpoint_tl
 signoff:knickpoint_tl_eco``. With ``signoff run --only routing,exceptions
 --record`` on both databases, the records would match release 1.1; that and a
-new ``make signoff`` were not run for lack of time.
+new ``make signoff`` were not run for lack of time, except for the frozen
+design's wire length: ``signoff run --only routing --record`` on route-17 (run
+rec-17, on the same database as signoff-5's) wrote 1.2053e6 um.

@@ -17,7 +17,7 @@ knickpoint_tl,power_mw,97.9574
 knickpoint_tl,setup_slack_ns,0.022967
 knickpoint_tl,synth_cells,75535
 knickpoint_tl,timed_endpoints,92947
-knickpoint_tl,wire_length_um,1.18052e+06
+knickpoint_tl,wire_length_um,1.20532e+06
 knickpoint_tl_eco,bench_banks_peak_at_mc,256
 knickpoint_tl_eco,bench_banks_peak_entries,288
 knickpoint_tl_eco,bench_cmd_latency_cycles,6
