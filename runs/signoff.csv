@@ -8,7 +8,7 @@ knickpoint_tl,bench_tx_flits_per_cycle,1
 knickpoint_tl,cell_area_um2,15588.5
 knickpoint_tl,core_area_um2,52970.9
 knickpoint_tl,die_area_um2,53990.3
-knickpoint_tl,excepted_endpoints,4164
+knickpoint_tl,excepted_endpoints,4218
 knickpoint_tl,exceptions,16
 knickpoint_tl,hold_slack_ns,0.005188
 knickpoint_tl,max_delays_ns,0.7407
@@ -27,7 +27,7 @@ knickpoint_tl_eco,bench_tx_flits_per_cycle,1
 knickpoint_tl_eco,cell_area_um2,15508.2
 knickpoint_tl_eco,core_area_um2,52970.9
 knickpoint_tl_eco,die_area_um2,53990.3
-knickpoint_tl_eco,excepted_endpoints,4164
+knickpoint_tl_eco,excepted_endpoints,4218
 knickpoint_tl_eco,exceptions,16
 knickpoint_tl_eco,hold_slack_ns,0.006815
 knickpoint_tl_eco,max_delays_ns,0.7407
@@ -36,4 +36,4 @@ knickpoint_tl_eco,power_mw,99.107
 knickpoint_tl_eco,setup_slack_ns,0.016731
 knickpoint_tl_eco,synth_cells,75535
 knickpoint_tl_eco,timed_endpoints,92947
-knickpoint_tl_eco,wire_length_um,1.18856e+06
+knickpoint_tl_eco,wire_length_um,1.20696e+06
