@@ -524,3 +524,70 @@ signoff:knickpoint_tl_eco``. With ``signoff run --only routing,exceptions
 new ``make signoff`` were not run for lack of time, except for the frozen
 design's wire length: ``signoff run --only routing --record`` on route-17 (run
 rec-17, on the same database as signoff-5's) wrote 1.2053e6 um.
+
+Records-1.1 and signoff-6: release 1.1 from a clean checkout
+-------------------------------------------------------------
+
+Three ``--only --record`` runs on route-17 and its ECO database (the same
+databases as signoff-5's) wrote the figures that signoff-5 found stale: run
+exc-17 (``signoff run signoff/knickpoint_tl.toml --only exceptions
+--record``, 3,253 s) and run exc-17e (the same on the ECO configuration,
+3,233 s) both measured 4,218 excepted endpoints, and run rte-17e (``--only
+routing --record`` on the ECO configuration, 576 s) measured 1.20696e6 um of
+wire. Commit ce8ea1f holds them in runs/signoff.csv. Why the excepted
+endpoints rose by 54 from release 1.0 was not traced: an own query on both
+final netlists (``find_timing_paths`` from the reset ports, at TT) found the
+same nine endpoints behind the two reset ports in both, so the difference
+lies elsewhere in the sign-off's count.
+
+``make signoff`` on a clean clone of commit ce8ea1f, with an empty build
+folder and HOME and four threads, started at 23:23. It rebuilt route-17 and
+its ECO bit for bit (final.def sha256 75331bec..., final.odb e1a424b3...;
+ECO final.def 9c61d913..., final.odb 0b1b95d6..., equal to the databases
+of runs exc-17 and exc-17e) and every project check passed, among them
+``make macro-drop`` at 18.8 mV and ``make macro-drop-eco`` at 19.0 mV. The
+frozen design's whole sign-off took 64 minutes:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 436 s     setup +23.5 ps (func SS), hold +6.3 ps (func FF)
+   PASS  power        4 of 4 items passed, 805 s       power_mw 97.957
+   OPEN  ir           0 of 2 items passed, 1078 s      53.5 and 53.5 mV, the 'tool:' rows
+   PASS  clocks       16 of 16 items passed, 3844 s    port skew 26.4 ps (at most 37.0)
+   PASS  sdc          23 of 23 items passed, 3848 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN knickpoint_tl (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ECO's whole sign-off in the same run said SIGNOFF FAIL on ``mutants``
+alone, besides ``ir``: the check stopped with an error before any mutant
+ran, ``the bench did not start: prlimit: failed to execute
+.../mutants/bench0/test=ecc.sh: Text file busy``. That script is one the
+sign-off writes into its own output folder and then starts; the error is the
+operating system refusing to start a file still open for writing, a race
+inside the command, not a verdict on the design. The same check passed on the
+same RTL in the frozen sign-off a few minutes before, and in signoff-5's ECO
+sign-off. The ECO's whole sign-off was therefore run again, alone, in the same
+clone (``signoff run signoff/knickpoint_tl_eco.toml``, its own output
+folder), started at 02:02:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 766 s
+   PASS  slack        42 of 42 items passed, 365 s     setup +16.9 ps (func SS), hold +7.2 ps (func FF)
+   PASS  power        4 of 4 items passed, 753 s       power_mw 99.107
+   OPEN  ir           0 of 2 items passed, 1011 s      53.5 and 53.6 mV, the 'tool:' rows
+   PASS  clocks       16 of 16 items passed, 3342 s    port skew 27.2 ps (at most 37.0)
+   PASS  sdc          23 of 23 items passed, 3346 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN knickpoint_tl_eco (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, levels, faults
+
+It took 56 minutes, and ``mutants`` caught 28 of 30 and 18 of 20 with
+survivors 1, 17, 102 and 109, as in tb/pending. Release 1.1 is recorded from
+signoff-6: SIGNOFF OPEN on both databases with only the ``ir`` rows whose
+reasons start with 'tool:', and the power targets met (97.96 mW against
+98.4, 99.11 mW against 99.6). The ``ir`` check was run again in both
+sign-offs with the same command version (1.6d) as the rows were written
+against, and read the same figures, so the rows stand. Not done: ``signoff run
+--release``, which passes nothing with an item open. The ``mutants`` error
+of the ECO's first sign-off was seen in no other whole sign-off from
+signoff-4 on, and is not a pending row.

@@ -426,3 +426,17 @@ repair, DRC the router's markers left. Area is the design area including the
      - 0
      - 33,353
      - closure.rst
+   * - signoff-6
+     - dd3bace (clean clone of ce8ea1f, release 1.1)
+     - ``make signoff``: route-17 and its ECO rebuilt bit for bit, every
+       project check passed; frozen SIGNOFF OPEN (28 passed, ir open); ECO
+       SIGNOFF FAIL on an error of the ``mutants`` check ('Text file busy'
+       starting the command's own script), run again alone: SIGNOFF OPEN (29
+       passed, ir open)
+     - +22.6
+     - 0.0
+     - +6.4
+     - 119
+     - 0
+     - 33,353
+     - closure.rst
