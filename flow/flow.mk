@@ -62,7 +62,7 @@ $(PNR_DIR)/$(4): $(PNR_DIR)/$(1).inputs
 endef
 
 $(eval $(call pnr_stage,floorplan,$(SYNTH_NETLIST) $(FUNC_SDC),$(SYNTH_NETLIST),floorplan.odb))
-$(eval $(call pnr_stage,pdn,$(PNR_DIR)/floorplan.odb,$(PNR_DIR)/floorplan.odb,pdn.odb))
+$(eval $(call pnr_stage,pdn,$(PNR_DIR)/floorplan.odb flow/pdn_crossings.tcl,$(PNR_DIR)/floorplan.odb flow/pdn_crossings.tcl,pdn.odb))
 $(eval $(call pnr_stage,scan_swap,$(PNR_DIR)/pdn.odb,$(PNR_DIR)/pdn.odb,scan_swap.odb))
 $(eval $(call pnr_stage,place,$(PNR_DIR)/scan_swap.odb $(FUNC_SDC),$(PNR_DIR)/scan_swap.odb,place.odb))
 $(eval $(call pnr_stage,scan_stitch,$(PNR_DIR)/place.odb $(FUNC_SDC),$(PNR_DIR)/place.odb,scan_stitch.odb))

@@ -43,6 +43,9 @@ define_pdn_grid -existing
 add_pdn_connect -grid existing_grid -layers {M2 M9} -max_columns $rail_via_columns -cut_pitch $stack_cut_pitch
 pdngen
 
+# full crossings between M8 and M9
+source [file join [file dirname [info script]] pdn_crossings.tcl]
+
 # supply connectivity
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -122,6 +122,10 @@ set macro_via_columns 2
 # via cuts at 0.114 um: the deck wants at least 0.078 on V6 and 0.114 on V8
 set m8_m9_cut_pitch 0.114
 set stack_cut_pitch 0.114
+# every via on an M9 strap gets the cut columns of a full M8 crossing, the macros' stacks too,
+# since the drop analysis joins a strap's nodes in order of their position and broke the strap
+# where two- and fourteen-cut vias alternated along it
+set macro_stacks_full_width 1
 
 # scan
 set scan_chains_core 15

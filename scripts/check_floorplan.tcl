@@ -66,6 +66,117 @@ proc source_port {net} {
   return ""
 }
 
+# M8 to M9 crossings of the supply grid: no M8 strap ends inside an M9 strap of its net, every
+# M8 to M9 via covers its M9 strap's width on the strap's centre line, and a via on an M8 strap
+# has cuts across the whole strap
+proc check_supply_grid {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set m8 [$tech findLayer M8]
+  set m9 [$tech findLayer M9]
+  set strap_height [expr {round($::m8_width * [$block getDbUnitsPerMicron])}]
+  set cut_pitch [expr {round($::m8_m9_cut_pitch * [$block getDbUnitsPerMicron])}]
+  foreach net_name {VDD VSS} {
+    set m9_straps {}
+    set m8_straps {}
+    set vias {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          if {[$box getBlockVia] ne "NULL"} {
+            lappend vias $box
+          }
+        } elseif {[$box getTechLayer] eq $m9 && [$box getWireShapeType] eq "STRIPE"} {
+          lappend m9_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } elseif {[$box getTechLayer] eq $m8 && [$box getWireShapeType] eq "STRIPE" && [$box getDY] == $strap_height} {
+          lappend m8_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    check {[llength $m9_straps] > 0 && [llength $m8_straps] > 0} "$net_name has no M8 or no M9 straps"
+
+    set ends_inside {}
+    foreach strap $m8_straps {
+      lassign $strap x0 y0 x1 y1
+      set y [expr {($y0 + $y1) / 2}]
+      foreach column $m9_straps {
+        lassign $column left bottom right top
+        if {$y < $bottom || $y > $top} {
+          continue
+        }
+        foreach end [list $x0 $x1] {
+          if {$left < $end && $end < $right} {
+            lappend ends_inside "([um $end], [um $y])"
+          }
+        }
+      }
+    }
+    check {[llength $ends_inside] == 0} \
+      "[llength $ends_inside] M8 strap ends of $net_name lie inside an M9 strap of the net, first [lrange $ends_inside 0 2]"
+
+    set v8_count 0
+    set off_centre {}
+    set partial {}
+    foreach box $vias {
+      set via [$box getBlockVia]
+      set cuts {}
+      set top_box {}
+      set bottom_box {}
+      foreach shape [$via getBoxes] {
+        set layer [$shape getTechLayer]
+        if {$layer eq $m9} {
+          set top_box [list [$shape xMin] [$shape xMax]]
+        } elseif {$layer eq $m8} {
+          set bottom_box [list [$shape xMin] [$shape xMax]]
+        } elseif {[$layer getType] eq "CUT"} {
+          lappend cuts [list [$shape xMin] [$shape xMax]]
+        }
+      }
+      if {$top_box eq {} || $bottom_box eq {}} {
+        continue
+      }
+      incr v8_count
+      lassign [$box getViaXY] x y
+      set where "([um $x], [um $y])"
+      set strap {}
+      foreach column $m9_straps {
+        lassign $column left bottom right top
+        if {$left <= $x && $x <= $right && $bottom <= $y && $y <= $top} {
+          set strap $column
+          break
+        }
+      }
+      if {$strap eq {}} {
+        lappend off_centre "$where on no strap"
+        continue
+      }
+      lassign $strap left bottom right top
+      if {$x != ($left + $right) / 2 || [lindex $top_box 1] - [lindex $top_box 0] != $right - $left} {
+        lappend off_centre $where
+        continue
+      }
+      set on_m8_strap 0
+      foreach m8_strap $m8_straps {
+        lassign $m8_strap x0 y0 x1 y1
+        if {$x0 <= $x && $x <= $x1 && $y0 <= $y && $y <= $y1} {
+          set on_m8_strap 1
+          break
+        }
+      }
+      set first [tcl::mathfunc::min {*}[lmap cut $cuts {lindex $cut 0}]]
+      set last [tcl::mathfunc::max {*}[lmap cut $cuts {lindex $cut 1}]]
+      if {$on_m8_strap && ($x + $first - $left > $cut_pitch || $right - $x - $last > $cut_pitch)} {
+        lappend partial "$where [llength $cuts] cuts"
+      }
+    }
+    check {$v8_count > 0} "$net_name has no M8 to M9 vias"
+    check {[llength $off_centre] == 0} \
+      "[llength $off_centre] of $v8_count M8 to M9 vias of $net_name cover part of their M9 strap or lie off its centre line, first [lrange $off_centre 0 2]"
+    check {[llength $partial] == 0} \
+      "[llength $partial] M8 to M9 vias on M8 straps of $net_name have cuts across only part of the M9 strap, first [lrange $partial 0 2]"
+  }
+}
+
 proc run_checks {} {
   global top_signal_layer signal_layers clock_layers
   set block [ord::get_db_block]
@@ -380,6 +491,9 @@ proc run_checks {} {
     }
   }
   check {$unchained == 0} "$unchained scan flops are on no chain"
+
+  # supply grid
+  check_supply_grid
 
   # routing layers
   foreach range [list $signal_layers $clock_layers] {

@@ -57,3 +57,30 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# supply grid: a via off its M9 strap's centre line, a crossing with two cuts, an M8 end inside an M9 strap
+set m8_layer [[[ord::get_db] getTech] findLayer M8]
+set strap_vias {}
+set straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] && [$box getBlockVia] ne "NULL" && [string match via8_9_*_140_1_14_* [[$box getBlockVia] getName]]} {
+      lappend strap_vias $box
+    } elseif {![$box isVia] && [$box getTechLayer] eq $m8_layer && [$box getWireShapeType] eq "STRIPE" && [$box getDY] == 140} {
+      lappend straps $box
+    }
+  }
+}
+lassign $strap_vias moved narrowed
+set two_cuts [$block findVia via8_9_1600_80_1_2_114_114]
+foreach {box via dx} [list $moved [$moved getBlockVia] 114 $narrowed $two_cuts 0] {
+  lassign [$box getViaXY] x y
+  set swire [$box getSWire]
+  odb::dbSBox_destroy $box
+  odb::dbSBox_create $swire $via [expr {$x + $dx}] $y STRIPE
+}
+set strap [lindex $straps 0]
+set corners [list [$strap xMin] [$strap yMin] [expr {[$strap xMax] - 400}] [$strap yMax]]
+set swire [$strap getSWire]
+odb::dbSBox_destroy $strap
+odb::dbSBox_create $swire $m8_layer {*}$corners STRIPE
