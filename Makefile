@@ -138,7 +138,7 @@ macro-drop-selftest:
 SIGNOFF_BUILD_STEPS := synth place route gds layout-picture layout-picture-small macro-views
 SIGNOFF_CHECKS := check-floorplan slack-gate early route-gate equiv-final scan-shift scan-shift-selftest \
                   four-state four-state-selftest layout-reports layout-reports-selftest macro-views-selftest \
-                  power-sources-check
+                  power-sources-check bench-gates
 ECO_BUILD_STEPS := kit-update eco views
 ECO_CHECKS := kit-update-selftest eco-checks eco-checks-selftest eco-route-gate eco-layout-reports \
               equiv-eco pin-order-check pin-order-selftest standalone-sdc-selftest

@@ -189,3 +189,52 @@ control logic, against 26 and 14 needed; lines 99.7% and branches 98.5%.
    * - 17
      - a clock gate's clock inverted
      - as in release 1.0
+
+Release 1.2
+-----------
+
+The testbench lock was lifted for release 1.2. Mutants 1, 102 and 109 each
+change one 32-tag group's copy of the progress counters (tags 160 to 191, 256
+to 287 and 96 to 127), and every bench run drained its errored writes on a few
+tags only. The ``ecc`` run gained a phase that drains a write with a
+write-buffer double error on every one of the 512 memory tags, with the rows
+of a group alternating between error and no error, so that a group whose
+completion logic is stuck or inverted writes the wrong value into a counter
+that the next check reads. It holds reads below a chosen row in the chosen
+banks, so that the next commands take the wanted rows, and it counts the tags
+that drained an error (512 of 512). The run grew from 15,739 to 112,432
+cycles. Two fault patches of the same kind (``progress_compare_inverted`` and
+``progress_compare_stuck_low``) are caught by ``make bench-faults``.
+
+Mutant 17 changes only the edge at which one gated register is written, so no
+port shows it. A check bound to every clock gate (tb/tb_gate_check.sv) fails
+when the gated clock rises while ``clk`` is low, and the fault
+``clock_gate_clock_inverted`` (every gate's clock inverted) fails it in the
+``latency`` run. In the sign-off's bench the bind caught mutant 17 in the
+``order`` run (run mut-1.2b), but the design check refused it (``bench/inside:
+1 places where the bench reaches inside the design``), so the check runs in
+``make bench`` and ``make bench-gates`` alone, and mutant 17 stays a survivor
+of the sign-off's draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench
+     - all modules
+     - control logic
+   * - func-1.1, release 1.1
+     - locked bench
+     - 28 of 30
+     - 18 of 20
+   * - mut-1.2b
+     - with the clock gate check (design check failed)
+     - 30 of 30
+     - 20 of 20
+   * - mut-1.2
+     - release 1.2's bench
+     - 29 of 30 (mutant 17 survives)
+     - 20 of 20
+
+Both runs are ``signoff run --only lock,design,bench,mutants`` on the RTL of
+release 1.2; mut-1.2 took 184 s for the mutants.
