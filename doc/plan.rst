@@ -364,9 +364,14 @@ M9 straps at a 6.4 um pitch for each net, and via stacks from M9 to the rails
 and to the macros' M4 pins. The M8 straps are as wide as the 40 nm stack pads
 at the row edges allow with 43 nm between them. The grid builder leaves M8 out
 over every macro, so a macro's M9 straps are joined to the rest of the grid
-where they leave it. The sign-off's drop analysis leaves out the strap piece
-at each macro's edge (runs/closure.rst), so ``make macro-drop`` estimates the
-drop at the macros' pins in its place.
+where they leave it. An M8 strap that ends at a macro's halo inside an M9
+strap of its net is run on to that strap's far edge, so that every crossing
+is full, and every M8 to M9 via sits on its strap's centre line. The macros'
+stacks end in the same 14-cut via as a strap crossing, because the drop
+analysis joins a strap's nodes in order of position and broke the strap where
+2-cut and 14-cut vias alternated (runs/grid_crossings.rst). ``make
+macro-drop`` estimates the drop at the macros' pins beside the sign-off's
+figure.
 
 The drop analysis feeds each rail from bump sites on a 50 um grid, VDD and VSS
 alternating like a checkerboard, each a 16 um pad on the M9 straps. A bump

@@ -440,3 +440,49 @@ repair, DRC the router's markers left. Area is the design area including the
      - 0
      - 33,353
      - closure.rst
+   * - route-17r
+     - dd3bace (flow of 85dc499)
+     - GDS and ECO: route-17 rebuilt on a new machine for the via table of
+       release 1.2; its flow figures equal route-17's
+     - +22.6
+     - 0.0
+     - +6.4
+     - 119
+     - 0
+     - 33,353
+     - grid_crossings.rst
+   * - route-18
+     - dd3bace (grid of 3d33e5b)
+     - GDS and ECO (eco-18), every M8 to M9 crossing full and centred: the
+       ECO closed at +8.5 ps and +6.3 ps of hold at FF with 296 other changes
+       (0.31%); release 1.2's databases
+     - +19.2
+     - 0.0
+     - +5.6
+     - 105
+     - 0
+     - 33,302
+     - grid_crossings.rst
+   * - ir-3, ir-3e
+     - dd3bace (route-18 and eco-18)
+     - ``signoff run --only ir``: passed on both, 14.9 and 15.1 mV frozen,
+       15.1 and 15.5 mV ECO; the network still feeds some strap stretches
+       from one end
+     - not judged
+     - not judged
+     - not judged
+     - 105
+     - 0
+     - 33,302
+     - grid_crossings.rst
+   * - side-18, side-18e
+     - dd3bace (route-18 and eco-18)
+     - ``signoff run --only power,slack --record``: 97.73 mW, setup +21.7
+       ps, hold +5.9 ps frozen; 98.96 mW, +12.7 ps, +6.5 ps ECO
+     - +21.7
+     - 0.0
+     - +5.9
+     - 105
+     - 0
+     - 33,302
+     - grid_crossings.rst
