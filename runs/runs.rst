@@ -478,7 +478,9 @@ repair, DRC the router's markers left. Area is the design area including the
    * - side-18, side-18e
      - dd3bace (route-18 and eco-18)
      - ``signoff run --only power,slack --record``: 97.73 mW, setup +21.7
-       ps, hold +5.9 ps frozen; 98.96 mW, +12.7 ps, +6.5 ps ECO
+       ps, hold +5.9 ps frozen; 98.96 mW, +12.7 ps, +6.5 ps ECO; then
+       ``--only routing --record`` (rte-18, rte-18e): wire length 1.2018e6
+       and 1.204e6 um
      - +21.7
      - 0.0
      - +5.9

@@ -10,14 +10,14 @@ knickpoint_tl,core_area_um2,52970.9
 knickpoint_tl,die_area_um2,53990.3
 knickpoint_tl,excepted_endpoints,4218
 knickpoint_tl,exceptions,16
-knickpoint_tl,hold_slack_ns,0.005188
+knickpoint_tl,hold_slack_ns,0.005942
 knickpoint_tl,max_delays_ns,0.7407
 knickpoint_tl,period_ns,0.7407
-knickpoint_tl,power_mw,97.9574
-knickpoint_tl,setup_slack_ns,0.022967
+knickpoint_tl,power_mw,97.7268
+knickpoint_tl,setup_slack_ns,0.021691
 knickpoint_tl,synth_cells,75535
 knickpoint_tl,timed_endpoints,92947
-knickpoint_tl,wire_length_um,1.20532e+06
+knickpoint_tl,wire_length_um,1.2018e+06
 knickpoint_tl_eco,bench_banks_peak_at_mc,256
 knickpoint_tl_eco,bench_banks_peak_entries,288
 knickpoint_tl_eco,bench_cmd_latency_cycles,6
@@ -29,11 +29,11 @@ knickpoint_tl_eco,core_area_um2,52970.9
 knickpoint_tl_eco,die_area_um2,53990.3
 knickpoint_tl_eco,excepted_endpoints,4218
 knickpoint_tl_eco,exceptions,16
-knickpoint_tl_eco,hold_slack_ns,0.006815
+knickpoint_tl_eco,hold_slack_ns,0.006469
 knickpoint_tl_eco,max_delays_ns,0.7407
 knickpoint_tl_eco,period_ns,0.7407
-knickpoint_tl_eco,power_mw,99.107
-knickpoint_tl_eco,setup_slack_ns,0.016731
+knickpoint_tl_eco,power_mw,98.9623
+knickpoint_tl_eco,setup_slack_ns,0.012665
 knickpoint_tl_eco,synth_cells,75535
 knickpoint_tl_eco,timed_endpoints,92947
-knickpoint_tl_eco,wire_length_um,1.20696e+06
+knickpoint_tl_eco,wire_length_um,1.20401e+06
