@@ -288,3 +288,29 @@ stacks' 2-cut vias still formed a centre-line stretch beside the crossings'
 off-centre columns. The widened stacks are the change that mended it, and
 route-18 has the first two steps and the widened stacks. The study had no
 feed points, so it could not show the first kind of break above.
+
+Signoff-7: release 1.2 from a clean checkout
+--------------------------------------------
+
+``make signoff`` on a clean clone of commit c886e13, with an empty build
+folder and HOME and four threads, started at 06:32 and ended at 08:23. It
+rebuilt route-18 bit for bit (final.def and final.odb equal to the working
+build's) and eco-18 (296 other changes, as before), and every project check
+passed, among them the floorplan check with the grid rule, ``make
+bench-gates``, ``make macro-drop`` (17.9 mV) and ``make macro-drop-eco``
+(18.1 mV). Both whole sign-offs passed:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 928 s
+         note: nothing fails under the pending row knickpoint_tl:ir:drop/VDD in signoff 1.6d: remove the row if its fault is mended
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS knickpoint_tl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS knickpoint_tl_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The frozen design read 97.73 mW, setup +21.7 ps and hold +5.9 ps, slew at most
+275 ps and port-register skew 26.0 ps; the ECO 98.96 mW, +12.7 ps, +6.5 ps,
+288 ps and 26.9 ps. Mutant 17 survived as in run mut-1.2 (29 of 30 and 20 of
+20), and coverage read 99.7% of lines and 98.5% of branches. The ``ir`` rows
+stay in tb/pending because of the one-ended stretches above, although the
+sign-off's note says nothing fails under them.

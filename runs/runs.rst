@@ -488,3 +488,16 @@ repair, DRC the router's markers left. Area is the design area including the
      - 0
      - 33,302
      - grid_crossings.rst
+   * - signoff-7
+     - dd3bace (clean clone of c886e13, release 1.2)
+     - ``make signoff``: route-18 rebuilt bit for bit and eco-18, every
+       project check passed; frozen SIGNOFF PASS (29 passed), ECO SIGNOFF
+       PASS (30 passed), ``ir`` 14.9 to 15.5 mV with its 'tool:' rows kept;
+       1 h 51 min at four threads
+     - +21.7
+     - 0.0
+     - +5.9
+     - 105
+     - 0
+     - 33,302
+     - grid_crossings.rst
