@@ -501,3 +501,14 @@ repair, DRC the router's markers left. Area is the design area including the
      - 0
      - 33,302
      - grid_crossings.rst
+   * - ci-1.2
+     - dd3bace (clean clone of d37d418, release 1.2)
+     - ``make ci`` with an empty environment and HOME: every check passed in
+       20 minutes, the floorplan check's grid rule among them
+     - +19.2
+     - 0.0
+     - +5.6
+     - 105
+     - 0
+     - 33,302
+     - grid_crossings.rst
