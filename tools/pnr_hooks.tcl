@@ -1,6 +1,18 @@
+# the register tree; where latencies are asked with set_clock_latency on register clock pins, they
+# are built as skew, and then removed
+proc build_register_tree {buffers root max_skew asked} {
+  set options {}
+  if {$asked} {
+    lappend options -latency_as_skew
+  }
+  clock_tree_synthesis {*}$options -buf_list $buffers -root_buf $root -max_skew $max_skew
+}
+
+# hold repair on extracted wires pads only the ends that miss the margin: padding the ends that met
+# it narrowly put in 1,218 cells after routing in attempt a2, most of them not needed at FF or SS
 proc repair_extracted_timing {rules setup_margin hold_margin} {
   repair_routed_timing -extract_args [list -ext_model_file $rules] \
-    -setup_margin $setup_margin -hold_margin $hold_margin
+    -setup_margin $setup_margin -hold_margin $hold_margin -hold_args {-hold_missed_only}
 }
 
 # markers left after the router's last repair pass
