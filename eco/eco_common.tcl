@@ -6,7 +6,8 @@ set_thread_count $thread_count
 # setup margin covers the sign-off's extraction, which read 4 ps less slack than the flow's.
 set eco_setup_margin 10
 set eco_routed_setup_margin 5
-set eco_hold_margin 2
+# 5 ps for the sign-off's extraction, as routed_hold_margin in flow/settings.tcl
+set eco_hold_margin 5
 
 # updated kit
 set kit_dir $::env(KIT_UPDATE)

@@ -41,9 +41,28 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off: [llength $macro_clock_terms]"
 
-# register tree
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+# the tree builder's own call comes from a hook file of the tool set
+if {![info exists ::env(PNR_HOOKS)]} {
+  error "cts: PNR_HOOKS names no file with the step build_register_tree"
+}
+source $::env(PNR_HOOKS)
+
+# register tree, with the port registers' clocks ahead of the others
+foreach {pattern latency} $port_register_latency {
+  set pins [get_pins $pattern/CLK]
+  if {![llength $pins]} {
+    error "no register clock pin matches $pattern"
+  }
+  set_clock_latency $latency $pins
+  puts "clock latency $latency ps asked at [llength $pins] pins of $pattern"
+}
+build_register_tree $clock_buffers $clock_root_buffer $clock_max_skew [llength $port_register_latency]
 set_propagated_clock [all_clocks]
+if {[llength $port_register_patterns]} {
+  source [file join [file dirname [info script]] port_clocks.tcl]
+  estimate_parasitics -placement
+  move_port_register_clocks
+}
 
 # Each macro clock pin joins the tree net nearest to it among those that arrive about
 # macro_clock_lead ahead of the registers' mean, so that the RAM inputs' 50 ps hold is mostly

@@ -23,7 +23,9 @@ set_dont_use $dont_use_cells
 
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+if {$hold_at_clock_tree} {
+  repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
+}
 detailed_placement
 check_placement -verbose
 

@@ -39,7 +39,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# hold at both corners, setup kept; the next stage takes out what the passes left unneeded and
+# times the ports' hold at the fast corner alone (flow/groute_hold.tcl)
+repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 file delete -force $reports_dir/congestion_repaired.rpt

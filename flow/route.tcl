@@ -12,7 +12,7 @@ foreach lib [concat $slow_libs $macro_libs] {
 foreach lib [concat $fast_libs $macro_libs] {
   read_liberty -corner fast $lib
 }
-read_db $results_dir/grouted.odb
+read_db $results_dir/grouted_hold.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -30,7 +30,10 @@ source $::env(PNR_HOOKS)
 detailed_route -output_drc $reports_dir/route_drc.rpt -verbose 1
 
 # timing on extracted wires
+# hold cells freed as in repair_hold: the routed repair mends setup and hold in rounds
+unset_dont_use $hold_cells
 repair_extracted_timing $extraction_rules $routed_setup_margin $routed_hold_margin
+set_dont_use $hold_cells
 
 # fillers, then the last markers
 filler_placement $filler_cells

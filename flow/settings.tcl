@@ -152,7 +152,41 @@ set clock_rc_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 20
+# The registers that take the wide input buses straight from their ports are clocked ahead of the
+# others. Their hold check counts from the mean arrival taken early, against their own clock taken
+# late; in route-18 the first pass-through stage and the read port register hung 15 and 12 ps
+# after the mean at FF (their registers' means), and the chains from pt_in, mc_rd_data and
+# lrx_flit were 6,234 of the 8,553 hold cells (runs/hold_repair.rst).
+# port_register_latency: pattern and latency pairs (ps) asked of the tree builder, which builds
+# them as skew. Attempt a1 asked -20, -20 and -15: the tree delayed every other register instead
+# and its power rose by 4.0 mW, so none is asked.
+set port_register_latency {}
+# port_register_patterns: the leaf buffers that drive mostly (port_register_share) these registers
+# take an earlier tap of the built tree, within port_register_reach um, aiming at the register
+# mean plus port_register_offset ps at SS (flow/port_clocks.tcl). Empty: none. Attempt a4 took
+# u_passthru.stage1*, u_rdb.port_data* and u_unpack.g_entry*.flit*: 56 of 99 leaves moved, the
+# first stage came from +8.1 to +0.5 ps of the mean at FF, but the read port register's latest
+# leaf went from +21 to +27 ps, near the 30 ps port skew limit, and the hold cells' area did not
+# fall (runs/hold_repair.rst), so none is moved.
+set port_register_patterns {}
+set port_register_offset -10
+set port_register_share 0.75
+set port_register_reach 80
 set hold_margin 5
+# Hold is repaired on global routes and after routing, not on the placement's estimates after the
+# tree: in route-18 the tree stage put in 6,795 of the 8,553 hold cells, and once routed 1,513 of
+# the 3,283 chains (1,896 cells) met hold at FF and SS without their cells (runs/hold_repair.rst).
+set hold_at_clock_tree 0
+# hold cells are taken out only where the ends keep this much (flow/hold_trim.tcl)
+set hold_trim_margin 8
+# Hold repair, and only hold repair, may take the kit's delay cells and the RVT buffers, which
+# every other step leaves (the don't-use list bars them through *xp* and *_R). They give more
+# delay for their area than the LVT buffers, and leak a tenth as much at RVT.
+set hold_cells {
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+  HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+}
 set clock_net clk
 set macro_clock_pins {clk wclk rclk}
 set macro_clock_lead 40
@@ -177,9 +211,22 @@ set setup_margin 30
 # detailed route
 set extraction_rules $platform_dir/rcx_patterns.rules
 set routed_setup_margin 30
-set routed_hold_margin 2
+# The sign-off's extraction read a flop-to-macro hold path 2.9 ps worse than the flow's at FF
+# (attempt a7: +2.3 ps in the flow, -0.6 ps at sign-off), and the hold repair no longer leaves
+# the cells that over-padded such ends, so the margin after routing is 5 ps.
+set routed_hold_margin 5
 # each threshold's own fillers, since a gap takes the implant of the cells beside it
 set filler_cells {DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+
+# hold repair with the hold cells freed for it alone; the arguments go to repair_timing -hold
+proc repair_hold {args} {
+  unset_dont_use $::hold_cells
+  set failed [catch {repair_timing -hold {*}$args} message]
+  set_dont_use $::hold_cells
+  if {$failed} {
+    error $message
+  }
+}
 
 # experiments
 if {[info exists ::env(FLOW_OVERRIDES)]} {

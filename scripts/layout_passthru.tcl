@@ -6,10 +6,10 @@ proc is_flop {inst} {
 
 proc is_repeater {inst} {
   set master [[$inst getMaster] getName]
-  return [expr {[string match BUF* $master] || [string match INV* $master]}]
+  return [expr {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]}]
 }
 
-# flops next to a port, through buffers and inverters
+# flops next to a port, through buffers, delay cells and inverters
 proc flop_after {bterm} {
   set nets [list [$bterm getNet]]
   while {[llength $nets]} {

@@ -1,0 +1,71 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+# Hold at the fast corner alone, as the sign-off times each corner in a session of its own. With
+# the slow and the fast corner loaded together, the input ports' hold read about 10 ps easier at
+# FF than in a session with the fast corner alone (attempt a4, pt_in[100]: 20.5 against 8.2 ps;
+# attempt a3 on global routes: 1,022 ends under 5 ps here, 1,007 of them from input ports,
+# against 19 there), so the ports' chains came out short of what the sign-off asks.
+#
+# Here the hold cells that the previous stage's passes left unneeded are taken out
+# (flow/hold_trim.tcl: chains whose loads keep the margin at FF without them), and every end
+# that misses the margin at FF is padded, on the global routes. FF is where hold binds: with their
+# cells, every chain of route-18 and of attempts a1 and a5 had 25 ps or more of hold slack at SS
+# (runs/hold_repair.rst), and the repair after routing times both corners again. Setup is not
+# timed in this session; taking cells out only helps it,
+# the padding goes on hold paths that miss (mostly from input ports, with setup slack of 100 ps
+# and more at SS), and the next stage's repair on extracted wires times setup at both corners.
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [concat $fast_libs $macro_libs] {
+  read_liberty $lib
+}
+read_db $results_dir/grouted.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $rc_script
+set_wire_rc -clock -layer $clock_rc_layer
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use_cells
+
+source [file join [file dirname [info script]] hold_trim.tcl]
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1
+# Two rounds: the padding of the first often goes ahead of a port's buffer, on the net that all
+# the bit's registers share, and leaves the chains behind the buffer with slack to spare (in
+# attempt a5, 446 of the 967 chains from mc_rd_data), which the second trim takes out.
+# The trim keeps hold_trim_margin, over the repair's margin, for what legalizing and the new
+# routes change: trimmed to the repair's margin, attempt a6 came out at -2.2 ps on the new routes.
+foreach round {1 2} {
+  trim_hold_cells $hold_trim_margin
+  # only the ends that miss the margin: without -hold_missed_only the repair pads every end that
+  # meets it narrowly, and put back 1,868 of the 2,160 cells just taken out (attempt a2)
+  repair_hold -hold_margin $hold_margin -hold_missed_only
+}
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+# the ends that legalizing and the new routes left short are padded once more
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1
+repair_hold -hold_margin $hold_margin -hold_missed_only
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+set report $reports_dir/groute_hold.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_design_area >> $report
+report_worst_slack -min -digits 1
+report_design_area
+
+write_db $results_dir/grouted_hold.odb
