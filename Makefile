@@ -95,7 +95,7 @@ route-gate-selftest:
 
 ci: signoff-bench signoff-mutants signoff-coverage place check-floorplan slack-gate early route route-gate \
     equiv-final equiv-selftest macro-views-selftest kit-update-selftest eco eco-checks eco-route-gate \
-    pin-order-selftest standalone-sdc-selftest macro-drop-selftest
+    pin-order-selftest standalone-sdc-selftest macro-drop-selftest hold-table-selftest
 	@echo "ci: every check passed"
 
 # the last netlists of the flow are proved against the RTL
@@ -138,10 +138,10 @@ macro-drop-selftest:
 SIGNOFF_BUILD_STEPS := synth place route gds layout-picture layout-picture-small macro-views
 SIGNOFF_CHECKS := check-floorplan slack-gate early route-gate equiv-final scan-shift scan-shift-selftest \
                   four-state four-state-selftest layout-reports layout-reports-selftest macro-views-selftest \
-                  power-sources-check bench-gates
+                  power-sources-check bench-gates hold-table hold-table-selftest
 ECO_BUILD_STEPS := kit-update eco views
 ECO_CHECKS := kit-update-selftest eco-checks eco-checks-selftest eco-route-gate eco-layout-reports \
-              equiv-eco pin-order-check pin-order-selftest standalone-sdc-selftest
+              equiv-eco pin-order-check pin-order-selftest standalone-sdc-selftest eco-hold-table
 ECO_CONFIG := signoff/knickpoint_tl_eco.toml
 
 signoff:

@@ -76,3 +76,9 @@ $(ECO_LOGS):
 
 eco-clean:
 	rm -rf $(ECO_DIR)
+
+# the ECO layout's hold cells by class (flow/reports.mk), timed with the kit update's Liberty files
+.PHONY: eco-hold-table
+
+eco-hold-table: $(ECO_DEF)
+	$(call hold_table,$(ECO_DIR),frozen eco_swap eco_repair eco_route,$(KIT_DIR),$(HOLD_ECO_POWER))

@@ -44,3 +44,51 @@ layout-reports-selftest:
 	if [ $$status -ne 2 ] || ! tail -1 $(REPORT_DIR)/selftest/clock_skew_unbuilt.log | grep -q 'is not built'; then failed=1; fi; \
 	if [ $$failed -ne 0 ]; then echo "layout-reports-selftest: a faulty case was not caught"; exit 1; fi
 	@echo "layout-reports-selftest: every faulty case misses"
+
+# hold-repair cells of a final layout by the endpoint class that they serve, at FF and at SS,
+# with the stage that put each in (scripts/hold_cells.tcl, scripts/hold_table.py); HOLD_POWER may
+# name a power check's power/instances.tsv, for the cells' power at its corner. The ECO's table
+# times the ECO layout with the kit update's Liberty files.
+HOLD_POWER ?=
+HOLD_ECO_POWER ?=
+# release 1.3's target: at most half of route-18's 692.4 um2 of hold cells (runs/hold_repair.rst)
+HOLD_MAX_AREA := 346.2
+
+# $(1) folder of the databases, $(2) stages in flow order, $(3) kit update or empty, $(4) power table
+define hold_table
+	@mkdir -p $(1)/reports/hold
+	@for corner in fast slow; do \
+	  HOLD_CORNER=$$corner HOLD_DB=$(1)/final.odb HOLD_SPEF=$(1)/final.spef HOLD_KIT=$(3) \
+	    HOLD_OUT=$(1)/reports/hold/cells_$$corner.tsv $(PNR) $(PNR_FLAGS) scripts/hold_cells.tcl \
+	    > $(1)/reports/hold/cells_$$corner.log 2>&1 || { tail -3 $(1)/reports/hold/cells_$$corner.log; exit 1; }; \
+	done
+	@for stage in $(2); do \
+	  HOLD_NAMES=1 HOLD_DB=$(1)/$$stage.odb HOLD_OUT=$(1)/reports/hold/names_$$stage.txt \
+	    $(PNR) $(PNR_FLAGS) scripts/hold_cells.tcl > $(1)/reports/hold/names_$$stage.log 2>&1 \
+	    || { tail -3 $(1)/reports/hold/names_$$stage.log; exit 1; }; \
+	done
+	python3 scripts/hold_table.py $(1)/reports/hold/cells_fast.tsv $(foreach stage,$(2),--stage $(stage)=$(1)/reports/hold/names_$(stage).txt) \
+	  $(if $(4),--power $(4)) --max-area $(HOLD_MAX_AREA) > $(1)/reports/hold/table_fast.txt; \
+	  status=$$?; cat $(1)/reports/hold/table_fast.txt; exit $$status
+	python3 scripts/hold_table.py $(1)/reports/hold/cells_slow.tsv > $(1)/reports/hold/table_slow.txt; \
+	  status=$$?; cat $(1)/reports/hold/table_slow.txt; exit $$status
+endef
+
+.PHONY: hold-table hold-table-selftest
+
+hold-table: $(FINAL_DEF)
+	$(call hold_table,$(PNR_DIR),cts grouted grouted_hold routed,,$(HOLD_POWER))
+
+# the table must refuse a chain without a hold slack, a cell missing from the power table, a file
+# that is not the cell table, and an area over the limit
+hold-table-selftest:
+	@for case in no_slack header; do \
+	  if python3 scripts/hold_table.py tests/cases/hold_cells_$$case.tsv > /dev/null 2>&1; then \
+	    echo "hold-table-selftest: hold_cells_$$case.tsv passed but must fail"; exit 1; fi; \
+	done
+	@if python3 scripts/hold_table.py tests/cases/hold_cells_good.tsv --power tests/cases/hold_power_short.tsv > /dev/null 2>&1; then \
+	  echo "hold-table-selftest: hold_power_short.tsv passed but must fail"; exit 1; fi
+	@if python3 scripts/hold_table.py tests/cases/hold_cells_good.tsv --max-area 0.1 > /dev/null 2>&1; then \
+	  echo "hold-table-selftest: 0.2 um2 of hold cells passed a limit of 0.1 um2"; exit 1; fi
+	python3 scripts/hold_table.py tests/cases/hold_cells_good.tsv --power tests/cases/hold_power_good.tsv --max-area 0.3
+	@echo "hold-table-selftest: the good case passes and every faulty case fails"
