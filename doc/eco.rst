@@ -387,10 +387,13 @@ After the route every net is extracted.
    * - setup, routed, below which a repair round runs
      - 5
    * - hold, repair target and routed
-     - 2
+     - 5
 
 The flow's own margins are sized for the closure of the frozen design against
-the update and are not used. The routed setup margin covers the sign-off's
+the update and are not used. Since release 1.3 the hold repair pads only the
+ends that miss the 5 ps margin, and may use the kit's delay cells and the RVT
+buffers, as the flow's hold repair does (runs/hold_repair.rst); at 2 ps the
+sign-off read a flop-to-macro path 2.9 ps worse than the flow. The routed setup margin covers the sign-off's
 extraction, which read about 4 ps less slack than the flow's on the frozen
 design. The route stage runs at most three rounds of repair, and a round that
 takes the worst miss less than 0.5 ps closer ends them.

@@ -350,6 +350,25 @@ lands nearest to 40 ps before the registers' mean. A few passes fit that delay
 and keep the best net for each macro. Port registers stay within 30 ps of the
 mean arrival.
 
+Hold is repaired on the global routes and after routing, not on the
+placement's estimates after the tree, and only hold repair may use the kit's
+delay cells (HB1xp67 to HB4xp67, RVT and LVT) and the RVT buffers, which give
+more delay for their area than the LVT buffers and leak less. The input
+buses' registers need the most: their hold check counts from the mean arrival
+taken early against their own clock taken late. After the setup and hold
+repair on global routes, a stage with the fast corner alone times hold as the
+sign-off does, one corner a session (with both corners loaded, the input
+ports' hold read about 10 ps easier). It takes out the hold cells whose loads
+keep 8 ps without them, which the repair's later passes leave behind when
+they pad a port's net ahead of its buffer, and pads only the ends that miss
+5 ps, in two rounds and once more after legalizing. After routing, the repair
+pads only ends that miss 5 ps. Release 1.3's frozen layout holds 3,688 hold
+cells of 274.9 um2 against release 1.2's 8,553 of 692.4 um2
+(runs/hold_repair.rst). Clocking the port registers ahead of the mean was
+tried twice and not kept: asked of the tree builder, it delayed every other
+register and cost 4 mW of clock power; by moving leaf buffers to earlier taps,
+it gained too little.
+
 The design is one level, so its timing is flat: every check reads the whole
 layout, and no block timing views are involved.
 

@@ -175,6 +175,125 @@ don't-use pattern, not by the specification) would halve the buffers' area; in
 a placement-parasitics trial on route-13 they cut the setup slack at SS from
 10.3 to 1.8 ps, and they were not tried in a layout.
 
+Hold repair, release 1.3
+------------------------
+
+Release 1.3 takes the hold repair down at its causes (runs/hold_repair.rst).
+The same groups, from the sign-off's power check on route-18 and its ECO
+(runs side-18 and side-18e) and on route-19 and its ECO (runs so-19 and
+so-19e), the cells alone and then with the macros' 42.0 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - route-18, instances
+     - mW
+     - route-19, instances
+     - mW
+     - eco-18, instances
+     - mW
+     - eco-19, instances
+     - mW
+   * - flops whose clock runs every cycle
+     - 3,474
+     - 9.50
+     - 3,474
+     - 9.47
+     - 3,474
+     - 9.69
+     - 3,474
+     - 9.66
+   * - flops behind a clock gate
+     - 17,106
+     - 9.60
+     - 17,106
+     - 9.59
+     - 17,106
+     - 9.67
+     - 17,106
+     - 9.65
+   * - clock tree buffers
+     - 1,656
+     - 9.21
+     - 1,656
+     - 9.18
+     - 1,656
+     - 9.33
+     - 1,656
+     - 9.30
+   * - hold buffers
+     - 8,553
+     - 3.62
+     - 3,688
+     - 0.96
+     - 8,778
+     - 3.73
+     - 3,694
+     - 0.98
+   * - other buffers and inverters
+     - 22,769
+     - 13.67
+     - 22,431
+     - 13.53
+     - 22,769
+     - 14.18
+     - 22,431
+     - 14.03
+   * - other logic
+     - 41,531
+     - 9.30
+     - 41,564
+     - 9.39
+     - 41,569
+     - 9.51
+     - 41,586
+     - 9.59
+   * - clock gates
+     - 400
+     - 0.24
+     - 400
+     - 0.24
+     - 400
+     - 0.24
+     - 400
+     - 0.24
+   * - macro cells, beside the specification's figures
+     - 18
+     - 0.58
+     - 18
+     - 0.57
+     - 18
+     - 0.61
+     - 18
+     - 0.61
+   * - cells
+     - 
+     - 55.73
+     - 
+     - 52.95
+     - 
+     - 56.96
+     - 
+     - 54.06
+   * - block, with the macros
+     - 
+     - 97.73
+     - 
+     - 94.95
+     - 
+     - 98.96
+     - 
+     - 96.06
+
+The hold cells fell from 3.62 to 0.96 mW on the frozen design and from 3.73
+to 0.98 mW on the ECO. Their internal power fell the most (2.48 to 0.40 mW),
+since the chains have fewer and smaller cells; what is left is mostly
+switching, because the pass-through and read-data chains carry new random
+data every cycle. The other groups moved by 0.1 mW or less, with the
+placement's small changes. The margins to the release's targets (96.7 and
+97.9 mW) are 1.75 and 1.84 mW.
+
 Runs
 ----
 
@@ -216,6 +335,43 @@ Runs
      - 97.53
      - 7,752
      - not kept
+   * - side-18, side-18e
+     - route-18 and its ECO
+     - 97.73, 98.96
+     - 8,553, 8,778
+     - release 1.2's databases
+   * - power-a1
+     - trial a1, port registers' clocks asked of the tree
+     - 98.84
+     - 4,547
+     - not kept: the tree rose from 9.21 to 13.21 mW
+   * - power-a3
+     - trial a3, delay cells and trim, both corners loaded
+     - 94.76
+     - 2,689
+     - its input ports missed hold at FF alone
+   * - power-a4
+     - trial a4, leaf buffers on earlier taps
+     - 94.86
+     - 2,872
+     - not kept
+   * - power-a5
+     - trial a5, the hold stage at FF alone
+     - 95.02
+     - 4,019
+     - trimmed once
+   * - so-a7
+     - trial a7
+     - 94.95
+     - 3,658
+     - failed hold at sign-off by 0.6 ps
+   * - so-19, so-19e
+     - route-19 and its ECO (trial a8)
+     - 94.95, 96.06
+     - 3,688, 3,694
+     - release 1.3's databases
 
 Not measured: glitch power, and the macros' own power, which stays at the
-specification's figures. The hold-buffer breakdown was made on route-13 alone.
+specification's figures. Release 1.1's hold-buffer breakdown was made on
+route-13 alone; release 1.3's is in runs/hold_repair.rst for route-18,
+route-19 and its ECO.

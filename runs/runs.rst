@@ -512,3 +512,134 @@ repair, DRC the router's markers left. Area is the design area including the
      - 0
      - 33,302
      - grid_crossings.rst
+   * - hold-18
+     - dd3bace (route-18)
+     - ``make hold-table`` on route-18 as built for release 1.2, and the
+       hold cells' power from side-18's instance table: 8,553 cells, 692.4
+       um2, 3.62 mW; 6,795 put in at the clock tree
+     - +19.2
+     - 0.0
+     - +5.6
+     - 105
+     - 0
+     - 33,302
+     - hold_repair.rst
+   * - a1
+     - dd3bace (working tree of 762bf85 with the tree's port latencies on)
+     - detailed route; delay cells and RVT buffers for hold repair, no hold
+       repair at the clock tree, port registers asked 15 to 20 ps ahead of
+       the tree: 4,547 hold cells, 306.4 um2; 98.84 mW (power-a1), the
+       tree's power up from 9.21 to 13.21 mW; not kept
+     - +43.3
+     - 0.0
+     - +7.8
+     - 30
+     - 0
+     - 32,966
+     - hold_repair.rst
+   * - a2
+     - dd3bace (as a1, with the trim on global routes)
+     - detailed route; the trim in the session of both corners and padding
+       of missing ends only: 3,594 hold cells, 247.1 um2, 1,218 of them put
+       in after routing by padding ends that met the margin; the tree as a1
+     - +42.5
+     - 0.0
+     - +7.6
+     - 28
+     - 0
+     - 32,907
+     - hold_repair.rst
+   * - a3
+     - dd3bace (as a2, the tree of release 1.2)
+     - detailed route: 2,689 hold cells, 216.5 um2, 94.76 mW (power-a3); at
+       FF alone the input ports missed hold (1,022 ends under 5 ps against 19
+       with both corners loaded); rerun with the FF stage (a3b): 4,001 cells,
+       292.7 um2
+     - +14.9
+     - 0.0
+     - +2.5
+     - 37
+     - 0
+     - 32,876
+     - hold_repair.rst
+   * - a4
+     - dd3bace (as a3, port registers' leaf buffers on earlier taps)
+     - detailed route: 2,872 hold cells, 206.4 um2, 94.86 mW (power-a4); with
+       the FF stage (a4b): 4,386 cells, 301.7 um2; not kept
+     - +25.6
+     - 0.0
+     - +3.0
+     - 32
+     - 0
+     - 32,854
+     - hold_repair.rst
+   * - a5
+     - dd3bace (the trim in the FF stage)
+     - detailed route: 4,019 hold cells, 294.5 um2, 95.02 mW (power-a5)
+     - +16.6
+     - 0.0
+     - +2.4
+     - 36
+     - 0
+     - 32,878
+     - hold_repair.rst
+   * - a6
+     - dd3bace (two rounds of trim and padding)
+     - detailed route: 3,488 hold cells, 262.9 um2; the FF stage ended at
+       -2.2 ps on its new routes
+     - +16.6
+     - 0.0
+     - +2.8
+     - 36
+     - 0
+     - 32,846
+     - hold_repair.rst
+   * - a7
+     - dd3bace (trim keeps 8 ps, padding after the new routes)
+     - detailed route and ECO: 3,658 hold cells, 273.2 um2, 94.95 mW
+       (so-a7); the sign-off's slack check failed hold at FF by 0.6 ps on a
+       flop-to-macro path that the flow read at +2.3 ps
+     - +15.1
+     - 0.0
+     - +2.3
+     - 36
+     - 0
+     - 32,856
+     - hold_repair.rst
+   * - a8 (route-19, eco-19)
+     - dd3bace (flow of 762bf85: 5 ps of hold margin after routing and in
+       the ECO)
+     - GDS and ECO: 3,688 hold cells, 274.9 um2 frozen, 3,694 and 275.2 um2
+       on the ECO with 34 other changes (0.04%); release 1.3's databases
+     - +15.1
+     - 0.0
+     - +5.1
+     - 36
+     - 0
+     - 32,858
+     - hold_repair.rst
+   * - so-19, so-19e
+     - dd3bace (route-19 and eco-19)
+     - ``signoff run --only slack,clocks,electrical,power``: slack, electrical
+       and power passed on both: setup +17.3 and +13.3 ps, hold +1.9 and
+       +2.0 ps, slew 269 and 283 ps, 94.95 and 96.06 mW; the clocks check had not ended when the release was committed
+     - +17.3
+     - 0.0
+     - +1.9
+     - 36
+     - 0
+     - 32,858
+     - hold_repair.rst
+   * - rec-19, rec-19e
+     - dd3bace (route-19 and eco-19)
+     - ``signoff run --only placement,power,slack,routing --record``: the
+       figures of runs/signoff.csv for both databases (cell area 15,052 and
+       15,076 um2, wire length 1.1808e6 and 1.1819e6 um, 94.947 and 96.056
+       mW, setup +17.3 and +13.3 ps, hold +1.9 and +2.0 ps)
+     - +17.3
+     - 0.0
+     - +1.9
+     - 36
+     - 0
+     - 32,858
+     - hold_repair.rst
