@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
 
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning {*}[in_place_repair_options]
-repair_hold -hold_margin $eco_hold_margin -hold_missed_only -skip_pin_swap -skip_gate_cloning {*}[in_place_repair_options]
+repair_hold -hold_margin $eco_hold_margin {*}[missed_hold_options] -skip_pin_swap -skip_gate_cloning {*}[in_place_repair_options]
 
 foreach inst $held {
   $inst setDoNotTouch 0

@@ -55,7 +55,7 @@ while {$round < 3 && [worst_miss] < 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning {*}[in_place_repair_options]
-  repair_hold -hold_margin $eco_hold_margin -hold_missed_only -skip_pin_swap -skip_gate_cloning {*}[in_place_repair_options]
+  repair_hold -hold_margin $eco_hold_margin {*}[missed_hold_options] -skip_pin_swap -skip_gate_cloning {*}[in_place_repair_options]
   legalize_changed
   route_touched
   time_extracted $results_dir/eco_route.spef

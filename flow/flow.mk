@@ -72,7 +72,7 @@ $(eval $(call pnr_stage,cts,$(PNR_DIR)/placed.odb $(FUNC_SDC) $(PNR_HOOKS) flow/
 $(eval $(call pnr_stage,scan_reorder,$(PNR_DIR)/cts_tree.odb,$(PNR_DIR)/cts_tree.odb,scan_reorder.odb))
 $(eval $(call pnr_stage,cts_repair,$(PNR_DIR)/scan_reorder.odb $(FUNC_SDC),$(PNR_DIR)/scan_reorder.odb,cts.odb))
 $(eval $(call pnr_stage,groute,$(PNR_DIR)/cts.odb $(FUNC_SDC),$(PNR_DIR)/cts.odb,grouted.odb))
-$(eval $(call pnr_stage,groute_hold,$(PNR_DIR)/grouted.odb $(FUNC_SDC) flow/hold_trim.tcl,$(PNR_DIR)/grouted.odb,grouted_hold.odb))
+$(eval $(call pnr_stage,groute_hold,$(PNR_DIR)/grouted.odb $(FUNC_SDC) flow/hold_trim.tcl $(PNR_HOOKS),$(PNR_DIR)/grouted.odb,grouted_hold.odb))
 $(eval $(call pnr_stage,route,$(PNR_DIR)/grouted_hold.odb $(FUNC_SDC) $(PNR_HOOKS),$(PNR_DIR)/grouted_hold.odb,routed.odb))
 $(eval $(call pnr_stage,final,$(PNR_DIR)/routed.odb $(FUNC_SDC),$(PNR_DIR)/routed.odb,final.odb))
 

@@ -31,6 +31,11 @@ set_wire_rc -clock -layer $clock_rc_layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 
+# the hold repair's option for missing ends alone comes from a hook file of the tool set
+if {![info exists ::env(PNR_HOOKS)]} {
+  error "groute_hold: PNR_HOOKS names no file with the step missed_hold_options"
+}
+source $::env(PNR_HOOKS)
 source [file join [file dirname [info script]] hold_trim.tcl]
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
@@ -41,9 +46,9 @@ report_worst_slack -min -digits 1
 # routes change: trimmed to the repair's margin, attempt a6 came out at -2.2 ps on the new routes.
 foreach round {1 2} {
   trim_hold_cells $hold_trim_margin
-  # only the ends that miss the margin: without -hold_missed_only the repair pads every end that
-  # meets it narrowly, and put back 1,868 of the 2,160 cells just taken out (attempt a2)
-  repair_hold -hold_margin $hold_margin -hold_missed_only
+  # only the ends that miss the margin: otherwise the repair pads every end that meets it
+  # narrowly, and put back 1,868 of the 2,160 cells just taken out (attempt a2)
+  repair_hold -hold_margin $hold_margin {*}[missed_hold_options]
 }
 detailed_placement
 check_placement -verbose
@@ -53,7 +58,7 @@ global_route -end_incremental
 # the ends that legalizing and the new routes left short are padded once more
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
-repair_hold -hold_margin $hold_margin -hold_missed_only
+repair_hold -hold_margin $hold_margin {*}[missed_hold_options]
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
