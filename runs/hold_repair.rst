@@ -141,7 +141,8 @@ Causes
   to 7 ps. The first pass-through stage and the read port register also hang
   behind the mean: 14.7 and 11.8 ps at FF on route-18 (means of their
   registers' clock arrivals, midway between early and late). A pass-through
-  bit needs about 48 ps, which LVT buffers give at about 10 ps each at FF.
+  bit needs about 48 ps, which LVT buffers give at 12 to 14 ps each in a
+  chain at FF (``pt_in[100]`` on route-18: five BUFx2, 74 ps).
 * Over-repair. The clock tree stage repaired hold on the placement's
   estimates (6,795 cells), global routing and routing added more, and no
   stage took any out. A later pass often pads the net ahead of a port's
@@ -150,8 +151,9 @@ Causes
   already meet the margin narrowly.
 * Cells. The flow's don't-use list bars the kit's delay cells (``*xp*``)
   and every RVT cell (``*_R``). HB4xp67 in RVT gives 45 to 52 ps at FF
-  for the area of a BUFx4 (0.102 um2), which gives 25 ps, and leaks about a
-  tenth of an LVT buffer.
+  for the area of a BUFx4 (0.102 um2), which gives 25 ps, and leaks under a
+  twentieth of an LVT BUFx2 (the kit's FF tables at 20 ps input slew and
+  1.44 fF).
 * Scan links: after the chains were ordered down the clock tree in release
   1.1, 304 cells remained on 286 links, most of them added after routing.
 
@@ -203,7 +205,7 @@ from the working tree of the commit named in runs/runs.rst.
      - +42.8 / +7.6
      - not measured (a1's tree)
      - the padding after the trim put back 1,868 of the 2,160 cells taken
-       out, so it pads only missing ends (-hold_missed_only); after routing the
+       out, so it pads only missing ends; after routing the
        repair padded 1,218 ends that met the margin, so the routed repair pads
        only missing ends too. The tree lever stayed off (a1)
    * - a3

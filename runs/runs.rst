@@ -622,7 +622,9 @@ repair, DRC the router's markers left. Area is the design area including the
      - dd3bace (route-19 and eco-19)
      - ``signoff run --only slack,clocks,electrical,power``: slack, electrical
        and power passed on both: setup +17.3 and +13.3 ps, hold +1.9 and
-       +2.0 ps, slew 269 and 283 ps, 94.95 and 96.06 mW; the clocks check had not ended when the release was committed
+       +2.0 ps, slew 269 and 283 ps, 94.95 and 96.06 mW; the clocks check
+       was stopped in its timing audit when the release run began, which runs
+       it
      - +17.3
      - 0.0
      - +1.9
