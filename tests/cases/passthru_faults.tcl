@@ -13,7 +13,7 @@ proc shift_pin {name dx} {
   $bpin setPlacementStatus PLACED
 }
 
-# the flop behind a crossing input, also behind buffers that repair put on the way
+# the flop behind a crossing input, also behind buffers and delay cells that repair put on the way
 proc first_stage {bit} {
   set nets [list [[[ord::get_db_block] findBTerm "pt_in\[$bit\]"] getNet]]
   while {[llength $nets] > 0} {
@@ -23,7 +23,8 @@ proc first_stage {bit} {
       if {[[$iterm getMTerm] getName] eq "D"} {
         return $inst
       }
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && ([string match BUF* $master] || [string match HB* $master])} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
