@@ -469,6 +469,14 @@ pass-through inputs take 1,213 cells of 102.0 um2 against 2,887 of 230.0
 um2, and their chains now reach the first stage with 27.9 ps of setup
 slack at SS at the worst (run so-19) against about 120 ps with LVT buffers.
 
+The release run, signoff-8 (``make signoff`` on a clean clone of f1cb911),
+rebuilt route-19 and eco-19 bit for bit and read, frozen and ECO: SIGNOFF
+PASS on both; power 94.95 and 96.06 mW (targets 96.7 and 97.9); setup +17.3
+and +13.3 ps at SS; hold +1.9 and +2.0 ps at FF, +9.8 and +11.5 ps at SS
+and +9.9 and +10.0 ps at TT, in both modes; slew 269 and 283 ps; port skew
+25.8 and 26.4 ps; ``ir`` 14.9 and 15.2 mV at the worst. Its hold tables
+equal those above.
+
 What each lever gained
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -645,3 +645,66 @@ repair, DRC the router's markers left. Area is the design area including the
      - 0
      - 32,858
      - hold_repair.rst
+   * - signoff-8, first start
+     - dd3bace (clean clone of 2781086)
+     - ``make signoff``: rebuilt route-19 bit for bit, then stopped by hand in
+       the frozen design's whole sign-off, when a router-only option was
+       found written in the flow's scripts; it moved to the hook file
+       (3c17a89, 27a31f5)
+     - not judged
+     - not judged
+     - not judged
+     - 36
+     - 0
+     - 32,858
+     - hold_repair.rst
+   * - a9
+     - dd3bace (flow of 27a31f5)
+     - clock tree, hold stage and detailed route from a8's databases, with
+       the option from the hook file: cts_tree.odb, grouted_hold.odb and
+       routed.odb equal to a8's
+     - +15.1
+     - 0.0
+     - +5.1
+     - 36
+     - 0
+     - 32,858
+     - hold_repair.rst
+   * - ci-1.3
+     - dd3bace (clean clone of f1cb911)
+     - ``make ci`` with an empty environment and HOME: every check passed in
+       16 minutes, the hold table's self-test among them
+     - +15.1
+     - 0.0
+     - +5.1
+     - 36
+     - 0
+     - 32,858
+     - hold_repair.rst
+   * - signoff-8
+     - dd3bace (clean clone of f1cb911)
+     - ``make signoff``, 11:28 to 13:28 at four threads: route-19 and eco-19
+       rebuilt bit for bit; frozen SIGNOFF PASS (29 passed), ECO SIGNOFF PASS
+       (30 passed); ``ir`` 14.2 and 14.9 mV frozen, 14.6 and 15.2 mV ECO;
+       macro drop 17.5 and 17.6 mV; port skew 25.8 and 26.4 ps; every project
+       check passed but ``layout-reports-selftest``, whose pass-through
+       faulty case stopped at a delay cell (status 2)
+     - +17.3
+     - 0.0
+     - +1.9
+     - 36
+     - 0
+     - 32,858
+     - hold_repair.rst
+   * - selftest-13
+     - dd3bace (signoff-8's final DEF and SPEF, test case of 5ae88b4)
+     - ``make layout-reports-selftest``: every faulty case misses (status 1),
+       the pass-through case with 6 faults
+     - not judged
+     - not judged
+     - not judged
+     - 36
+     - 0
+     - 32,858
+     - hold_repair.rst
+
