@@ -126,5 +126,92 @@ eco-hold-table``: 274.9 and 275.2 um2 of hold cells, limit 346.2 um2.
 Release bars
 ------------
 
-``signoff run --release`` runs on both configurations of signoff-8's build,
-each with its own ``--out``; its verdicts are recorded when they end.
+``signoff run --release`` ran on both configurations of signoff-8's build
+(in the clean clone of f1cb911), one after the other, each with its own
+``--out`` (run release-1.3). A release runs every check, counts the mutants
+caught by the design's own bench alone, and passes nothing with an item
+open; the project's one pending row, mutant 17's, has a key of the project's
+own and opens no check.
+
+Frozen design, 13:28 to 14:21:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  design       14 of 14 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          23 of 23 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS knickpoint_tl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+ECO, 14:21 to 15:12:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  corners      17 of 17 items passed
+   PASS  frozen       5 of 5 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  power        4 of 4 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS knickpoint_tl_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both configurations pass the release bars.
+

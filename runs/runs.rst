@@ -707,4 +707,15 @@ repair, DRC the router's markers left. Area is the design area including the
      - 0
      - 32,858
      - hold_repair.rst
-
+   * - release-1.3
+     - dd3bace (signoff-8's build, clean clone of f1cb911)
+     - ``signoff run --release`` on both configurations, one after the other,
+       each with its own ``--out``: frozen SIGNOFF PASS (29 passed, 13:28 to
+       14:21); ECO SIGNOFF PASS (30 passed, 14:21 to 15:12)
+     - +17.3
+     - 0.0
+     - +1.9
+     - 36
+     - 0
+     - 32,858
+     - release_1_3.rst
