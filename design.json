@@ -12,6 +12,7 @@
     "rtl/secded_72_64_dec.sv",
     "rtl/secded_72_64_enc.sv",
     "rtl/sram_64x256.sv",
+    "rtl/stepping_tie.sv",
     "rtl/sync_2ff.sv",
     "rtl/tl_buf_bank.sv",
     "rtl/tl_buf_skid.sv",

@@ -31,7 +31,8 @@ module tl_regs_file (
   input  logic        ev_link_error
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h4B50_0100;
+  localparam logic [23:0] BLOCK_ID = 24'h4B50_01;
+  localparam logic [7:0] STEPPING = 8'h00;
 
   localparam logic [7:0] ADDR_ID             = 8'h00;
   localparam logic [7:0] ADDR_RX_TEMPLATE_EN = 8'h01;
@@ -429,10 +430,21 @@ module tl_regs_file (
     .count   (tx_replays_timeout)
   );
 
+  // stepping byte of the ID register
+  logic [7:0] stepping;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_stepping
+    stepping_tie #(
+      .VALUE(STEPPING[bit_index])
+    ) u_tie (
+      .value(stepping[bit_index])
+    );
+  end
+
   // read mux
   always_comb begin
     case (access_addr)
-      ADDR_ID:             read_value = BLOCK_ID;
+      ADDR_ID:             read_value = {BLOCK_ID, stepping};
       ADDR_RX_TEMPLATE_EN: read_value = {16'd0, cfg_rx_template_en};
       ADDR_TX_TEMPLATE_EN: read_value = {16'd0, cfg_tx_template_en};
       ADDR_CMD_CREDITS:    read_value = {26'd0, cmd_credits};
