@@ -6,7 +6,7 @@ POPPY_PERIOD_NS ?= 0.7407
 POPPY_TESTS ?= workload latency templates replay credits banks ecc regs reset_core reset_reg reset_both order
 
 POPPY_RTL = rtl/tl_pkg.sv $(filter-out rtl/tl_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard macros/*.sv)
-POPPY_TB := tb/tl_ref_model.sv tb/ICGx1_ASAP7_75t_R.sv tb/AO22x1_ASAP7_75t_L.sv tb/tb_port_monitor.sv tb/tb_host.sv tb/tb_memory.sv \
+POPPY_TB := tb/tl_ref_model.sv tb/ICGx1_ASAP7_75t_R.sv tb/AO22x1_ASAP7_75t_L.sv tb/TIEHIx1_ASAP7_75t_L.sv tb/TIELOx1_ASAP7_75t_L.sv tb/tb_port_monitor.sv tb/tb_host.sv tb/tb_memory.sv \
             tb/tb_register_port.sv tb/knickpoint_tl_tb.sv
 
 .PHONY: bench-four-state poppy-files $(addprefix poppy-,$(POPPY_TESTS))

@@ -33,9 +33,10 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff constraints/knickpoint_tl_func.sdc
 
 # the wrappers' clock gates stay, also those whose enable is constant, and so do the reset
-# synchronizers' bypass gates
+# synchronizers' bypass gates and the stepping byte's tie cells
 set_dont_touch [get_cells *.u_icg]
 set_dont_touch [get_cells *.u_bypass]
+set_dont_touch [get_cells *.u_stepping]
 
 synthesize -stages $out/stages
 
