@@ -1,11 +1,6 @@
-# the register tree; where latencies are asked with set_clock_latency on register clock pins, they
-# are built as skew, and then removed
-proc build_register_tree {buffers root max_skew asked} {
-  set options {}
-  if {$asked} {
-    lappend options -latency_as_skew
-  }
-  clock_tree_synthesis {*}$options -buf_list $buffers -root_buf $root -max_skew $max_skew
+# the register tree
+proc build_register_tree {buffers root max_skew} {
+  clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $max_skew
 }
 
 # options of repair_timing -hold by which it pads only the ends that miss the margin, not those
