@@ -47,22 +47,9 @@ if {![info exists ::env(PNR_HOOKS)]} {
 }
 source $::env(PNR_HOOKS)
 
-# register tree, with the port registers' clocks ahead of the others
-foreach {pattern latency} $port_register_latency {
-  set pins [get_pins $pattern/CLK]
-  if {![llength $pins]} {
-    error "no register clock pin matches $pattern"
-  }
-  set_clock_latency $latency $pins
-  puts "clock latency $latency ps asked at [llength $pins] pins of $pattern"
-}
-build_register_tree $clock_buffers $clock_root_buffer $clock_max_skew [llength $port_register_latency]
+# register tree
+build_register_tree $clock_buffers $clock_root_buffer $clock_max_skew
 set_propagated_clock [all_clocks]
-if {[llength $port_register_patterns]} {
-  source [file join [file dirname [info script]] port_clocks.tcl]
-  estimate_parasitics -placement
-  move_port_register_clocks
-}
 
 # Each macro clock pin joins the tree net nearest to it among those that arrive about
 # macro_clock_lead ahead of the registers' mean, so that the RAM inputs' 50 ps hold is mostly

@@ -66,9 +66,10 @@ $(eval $(call pnr_stage,pdn,$(PNR_DIR)/floorplan.odb flow/pdn_crossings.tcl,$(PN
 $(eval $(call pnr_stage,scan_swap,$(PNR_DIR)/pdn.odb,$(PNR_DIR)/pdn.odb,scan_swap.odb))
 $(eval $(call pnr_stage,place,$(PNR_DIR)/scan_swap.odb $(FUNC_SDC),$(PNR_DIR)/scan_swap.odb,place.odb))
 $(eval $(call pnr_stage,scan_stitch,$(PNR_DIR)/place.odb $(FUNC_SDC),$(PNR_DIR)/place.odb,scan_stitch.odb))
-$(eval $(call pnr_stage,place_repair,$(PNR_DIR)/scan_stitch.odb $(FUNC_SDC),$(PNR_DIR)/scan_stitch.odb,placed.odb))
+$(eval $(call pnr_stage,spares,$(PNR_DIR)/scan_stitch.odb,$(PNR_DIR)/scan_stitch.odb,spares.odb))
+$(eval $(call pnr_stage,place_repair,$(PNR_DIR)/spares.odb $(FUNC_SDC),$(PNR_DIR)/spares.odb,placed.odb))
 
-$(eval $(call pnr_stage,cts,$(PNR_DIR)/placed.odb $(FUNC_SDC) $(PNR_HOOKS) flow/port_clocks.tcl,$(PNR_DIR)/placed.odb,cts_tree.odb))
+$(eval $(call pnr_stage,cts,$(PNR_DIR)/placed.odb $(FUNC_SDC) $(PNR_HOOKS),$(PNR_DIR)/placed.odb,cts_tree.odb))
 $(eval $(call pnr_stage,scan_reorder,$(PNR_DIR)/cts_tree.odb,$(PNR_DIR)/cts_tree.odb,scan_reorder.odb))
 $(eval $(call pnr_stage,cts_repair,$(PNR_DIR)/scan_reorder.odb $(FUNC_SDC),$(PNR_DIR)/scan_reorder.odb,cts.odb))
 $(eval $(call pnr_stage,groute,$(PNR_DIR)/cts.odb $(FUNC_SDC),$(PNR_DIR)/cts.odb,grouted.odb))

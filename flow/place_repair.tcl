@@ -8,7 +8,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib [concat $slow_libs $macro_libs] {
   read_liberty $lib
 }
-read_db $results_dir/scan_stitch.odb
+read_db $results_dir/spares.odb
 set block [ord::get_db_block]
 read_sdc $sdc_file
 source $rc_script
@@ -59,6 +59,16 @@ global_connect
 puts "input ports given a buffer: $buffered"
 detailed_placement
 
+# The scan outputs' buffers are held through the repair, which took one out in the route-20
+# trial, and the chains are found by them after the clock tree.
+set scan_out_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match scan_out_buffer_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend scan_out_buffers $inst
+  }
+}
+
 estimate_parasitics -placement
 # The test pins are held by case analysis, so their nets have no timing arcs and the slew
 # repair would pass them by. They are freed for the slew and load repair alone.
@@ -69,6 +79,10 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # setup repair on placement parasitics; hold waits for the clock tree
 estimate_parasitics -placement
 repair_timing -setup
+
+foreach inst $scan_out_buffers {
+  $inst setDoNotTouch 0
+}
 
 detailed_placement
 improve_placement

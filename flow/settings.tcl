@@ -147,31 +147,26 @@ set clock_ports {clk reg_clk}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* DFF*}
 set utilization_limit 0.72
 
+# spare cells
+# A group of each mix sits at each point of a square grid over the rows, placed after the first
+# global placement and held from then on. 80 groups of 1.88 um2 are about 1% of the cell area.
+# Types are LVT ones that the kit update keeps. A NOR, OR or OA input is tied high, every other
+# input low, so that each spare's output rests at a fixed level.
+set spare_pitch 20.0
+set spare_suffix ASAP7_75t_L
+set spare_mix {
+  INVx2 2 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1 XOR2x1 1 AO22x1 1 OA22x2 1 BUFx4f 1
+  DFFHQNx1 2 TIEHIx1 1 TIELOx1 1
+}
+set spare_inputs_high {NOR2x1 OR2x2 OA22x2}
+# the ID register's stepping byte, one tie cell a bit
+set stepping_pattern *g_stepping*u_stepping
+
 # clock tree
 set clock_rc_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 20
-# The registers that take the wide input buses straight from their ports are clocked ahead of the
-# others. Their hold check counts from the mean arrival taken early, against their own clock taken
-# late; in route-18 the first pass-through stage and the read port register hung 15 and 12 ps
-# after the mean at FF (their registers' means), and the chains from pt_in, mc_rd_data and
-# lrx_flit were 6,234 of the 8,553 hold cells (runs/hold_repair.rst).
-# port_register_latency: pattern and latency pairs (ps) asked of the tree builder, which builds
-# them as skew. Attempt a1 asked -20, -20 and -15: the tree delayed every other register instead
-# and its power rose by 4.0 mW, so none is asked.
-set port_register_latency {}
-# port_register_patterns: the leaf buffers that drive mostly (port_register_share) these registers
-# take an earlier tap of the built tree, within port_register_reach um, aiming at the register
-# mean plus port_register_offset ps at SS (flow/port_clocks.tcl). Empty: none. Attempt a4 took
-# u_passthru.stage1*, u_rdb.port_data* and u_unpack.g_entry*.flit*: 56 of 99 leaves moved, the
-# first stage came from +8.1 to +0.5 ps of the mean at FF, but the read port register's latest
-# leaf went from +21 to +27 ps, near the 30 ps port skew limit, and the hold cells' area did not
-# fall (runs/hold_repair.rst), so none is moved.
-set port_register_patterns {}
-set port_register_offset -10
-set port_register_share 0.75
-set port_register_reach 80
 set hold_margin 5
 # Hold is repaired on global routes and after routing, not on the placement's estimates after the
 # tree: in route-18 the tree stage put in 6,795 of the 8,553 hold cells, and once routed 1,513 of
