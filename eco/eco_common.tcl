@@ -179,10 +179,19 @@ proc report_slack {stage} {
 }
 
 # timing on wires extracted with the updated rules
+# The port budgets take their reference register, the one nearest the mean clock arrival, when
+# the constraints are read, so they are read again once the wires are timed; a second read
+# replaces the first.
+proc constrain_on_wires {} {
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
+}
+
 proc time_extracted {spef} {
   extract_parasitics -ext_model_file $::kit_extraction_rules
   write_spef $spef
   read_spef $spef
+  constrain_on_wires
 }
 
 # cells that differ from the start in name, master or place
@@ -249,6 +258,7 @@ proc time_on_wires {spef} {
   }
   write_spef -nets $wired $spef
   read_spef $spef
+  constrain_on_wires
 }
 
 # unchanged placed cells are locked, so that only new and resized cells move

@@ -13,11 +13,20 @@ foreach lib [concat $fast_libs $macro_libs] {
   read_liberty -corner fast $lib
 }
 read_db $results_dir/scan_reorder.odb
+# the spare flops are held now that the tree has taken them as sinks
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_DFF* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+# the port budgets' reference register is taken when the constraints are read, so on the tree's
+# estimated wires (flow/groute_hold.tcl)
 source $rc_script
 set_wire_rc -clock -layer $clock_rc_layer
+estimate_parasitics -placement
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 

@@ -14,19 +14,22 @@ foreach lib [concat $fast_libs $macro_libs] {
 }
 read_db $results_dir/routed.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 source $rc_script
 
 # the layout before extraction
 write_db $results_dir/final.odb
 write_def $results_dir/final.def
 write_verilog $results_dir/final.v
-write_sdc $results_dir/final.sdc
 
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $results_dir/final.spef
 read_spef $results_dir/final.spef
+
+# The port budgets take their reference register, the one nearest the mean clock arrival, when
+# the constraints are read, so they are read on the extracted wires, as the sign-off reads them.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+write_sdc $results_dir/final.sdc
 
 set report $reports_dir/final_timing.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $report

@@ -31,6 +31,10 @@ global_route -congestion_iterations 100 -congestion_report_file $reports_dir/con
 
 # repair on global routes
 estimate_parasitics -global_routing
+# the port budgets' reference register is taken again on the routes' clock wires
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 # The test pins are held by case analysis, so their nets have no timing arcs and the slew

@@ -1,11 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 
-# Hold at the fast corner alone, as the sign-off times each corner in a session of its own. With
-# the slow and the fast corner loaded together, the input ports' hold read about 10 ps easier at
-# FF than in a session with the fast corner alone (attempt a4, pt_in[100]: 20.5 against 8.2 ps;
-# attempt a3 on global routes: 1,022 ends under 5 ps here, 1,007 of them from input ports,
-# against 19 there), so the ports' chains came out short of what the sign-off asks.
+# Hold at the fast corner alone, as the sign-off times each corner in a session of its own.
 #
 # Here the hold cells that the previous stage's passes left unneeded are taken out
 # (flow/hold_trim.tcl: chains whose loads keep the margin at FF without them), and every end
@@ -24,10 +20,14 @@ foreach lib [concat $fast_libs $macro_libs] {
 }
 read_db $results_dir/grouted.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+# The port budgets take their reference register, the one nearest the mean clock arrival, when
+# the constraints are read, so the clock wires are estimated first. Read on bare wires, the
+# reference sat 8 to 9 ps from the mean at FF, a different register with one corner or two.
 source $rc_script
 set_wire_rc -clock -layer $clock_rc_layer
+estimate_parasitics -global_routing
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 

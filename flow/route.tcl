@@ -14,9 +14,12 @@ foreach lib [concat $fast_libs $macro_libs] {
 }
 read_db $results_dir/grouted_hold.odb
 set ::clock_tree_built 1
+# port budgets against the clock on estimated wires, as in the hold stage
+source $rc_script
+set_wire_rc -clock -layer $clock_rc_layer
+estimate_parasitics -global_routing
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-source $rc_script
 set_extraction_rules_file $extraction_rules
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells

@@ -91,9 +91,10 @@ if {[catch {
     read_liberty $lib
   }
   set ::clock_tree_built 1
+  # wires first: the port budgets' reference register is taken when the constraints are read
+  read_spef $::env(HOLD_SPEF)
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
-  read_spef $::env(HOLD_SPEF)
 
   proc plain {name} {
     return [string map {\\ {}} $name]
