@@ -97,7 +97,7 @@ eco-checks: $(KIT_BANNED)
 # cases made from the frozen layout: each check must pass on the clean case and miss (status 1)
 # on its faulty ones; the frozen layout itself still holds banned cells
 ECO_CASES := banned:clean:0 banned:banned_left:1 banned:frozen:1 changes:clean:0 changes:resized_within:0 \
-             changes:resized:1 fixed:clean:0 fixed:moved_macro:1 fixed:moved_flop:1 fixed:moved_pin:1 \
+             changes:resized:1 fixed:clean:0 fixed:moved_macro:1 fixed:moved_flop:1 fixed:moved_spare:1 fixed:moved_pin:1 \
              fixed:pin_layer:1
 
 eco-checks-selftest: $(KIT_BANNED)

@@ -7,6 +7,9 @@ import sys
 FILL_MASTERS = ("FILLER*", "DECAP*", "TAPCELL*")
 LIMIT_PERCENT = 5.0
 SHOWN = 10
+# spare cells and the stepping byte's other-value ties, counted apart from the ECO's changes and
+# held in place with their masters
+SPARE_PREFIX = "spare_"
 
 
 class Unmeasured(Exception):
@@ -234,8 +237,13 @@ def is_fill(master):
     return any(fnmatch.fnmatchcase(master, pattern) for pattern in FILL_MASTERS)
 
 
+def is_spare(name):
+    return name.startswith(SPARE_PREFIX)
+
+
 def logic(layout):
-    return {name: entry[0] for name, entry in layout["components"].items() if not is_fill(entry[0])}
+    return {name: entry[0] for name, entry in layout["components"].items()
+            if not is_fill(entry[0]) and not is_spare(name)}
 
 
 # checks
@@ -347,6 +355,7 @@ def check_fixed(arguments, report):
 
     macros = []
     flops = []
+    spares = []
     for name, (master, place) in frozen["components"].items():
         if master not in classes:
             raise Unmeasured("%s of %s is in no LEF file" % (master, name))
@@ -354,6 +363,8 @@ def check_fixed(arguments, report):
             macros.append(name)
         elif fnmatch.fnmatchcase(name, pattern):
             flops.append(name)
+        elif is_spare(name):
+            spares.append(name)
     if not macros or not flops:
         raise Unmeasured("the frozen layout has %d macros and %d instances matching %s"
                          % (len(macros), len(flops), pattern))
@@ -371,6 +382,11 @@ def check_fixed(arguments, report):
 
     moved_macros = moved(macros)
     moved_flops = moved(flops)
+    moved_spares = moved(spares)
+    for name in sorted(spares):
+        after = eco["components"].get(name)
+        if after is not None and after[0] != frozen["components"][name][0]:
+            moved_spares.append("%s from %s to %s" % (name, frozen["components"][name][0], after[0]))
     moved_pins = []
     for name, shapes in sorted(frozen["pins"].items()):
         if name not in eco["pins"]:
@@ -384,16 +400,18 @@ def check_fixed(arguments, report):
     report.say("die area: %s" % ("changed from %s to %s" % (frozen["die"], eco["die"]) if die_changed else "kept"))
     for label, names, faults in (("macros", macros, moved_macros),
                                  ("pass-through instances (%s)" % pattern, flops, moved_flops),
+                                 ("spare cells (%s*)" % SPARE_PREFIX, spares, moved_spares),
                                  ("pins", frozen["pins"], moved_pins)):
         report.say("%s: %d, %d moved or changed" % (label, len(names), len(faults)))
         for fault in faults[:SHOWN]:
             report.say("  %s" % fault)
     if added_pins:
         report.say("pins added: %d, e.g. %s" % (len(added_pins), added_pins[0]))
-    faults = len(moved_macros) + len(moved_flops) + len(moved_pins) + len(added_pins) + die_changed
+    faults = len(moved_macros) + len(moved_flops) + len(moved_spares) + len(moved_pins) + len(added_pins) \
+        + die_changed
     report.finish("eco_fixed", faults == 0,
-                  "%d of %d macros, %d of %d pass-through flops, %d of %d pins moved or changed"
-                  % (len(moved_macros), len(macros), len(moved_flops), len(flops),
+                  "%d of %d macros, %d of %d pass-through flops, %d of %d spare cells, %d of %d pins moved or changed"
+                  % (len(moved_macros), len(macros), len(moved_flops), len(flops), len(moved_spares), len(spares),
                      len(moved_pins) + len(added_pins), len(frozen["pins"])))
 
 

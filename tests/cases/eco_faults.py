@@ -134,6 +134,12 @@ case = list(clean)
 case[index] = join(name, master, moved(rest, 54))
 write("moved_flop", case, pins)
 
+# a spare cell one site east
+index, name, master, rest = first(lambda name, master, rest: name.startswith("spare_"))
+case = list(clean)
+case[index] = join(name, master, moved(rest, 54))
+write("moved_spare", case, pins)
+
 # pt_out[7] two M7 tracks east, and reg_req from M5 to M7
 pin_start = {}
 for index, line in enumerate(pins):
