@@ -21,6 +21,7 @@ include flow/reports.mk
 include flow/views.mk
 include eco/kit.mk
 include eco/eco.mk
+include eco/digest.mk
 
 .PHONY: help ci signoff-bench signoff-mutants signoff-coverage early slack-gate slack-gate-selftest \
         route-gate route-gate-selftest macro-views macro-views-selftest equiv-placed equiv-final signoff signoff-run power-sources power-sources-check \
@@ -139,9 +140,10 @@ SIGNOFF_BUILD_STEPS := synth place route gds layout-picture layout-picture-small
 SIGNOFF_CHECKS := check-floorplan slack-gate early route-gate equiv-final scan-shift scan-shift-selftest \
                   four-state four-state-selftest layout-reports layout-reports-selftest macro-views-selftest \
                   power-sources-check bench-gates hold-table hold-table-selftest
-ECO_BUILD_STEPS := kit-update eco views
+ECO_BUILD_STEPS := kit-update eco views a0-digest
 ECO_CHECKS := kit-update-selftest eco-checks eco-checks-selftest eco-route-gate eco-layout-reports \
-              equiv-eco pin-order-check pin-order-selftest standalone-sdc-selftest eco-hold-table
+              equiv-eco pin-order-check pin-order-selftest standalone-sdc-selftest eco-hold-table \
+              a0-digest-check a0-digest-selftest
 ECO_CONFIG := signoff/knickpoint_tl_eco.toml
 
 signoff:
