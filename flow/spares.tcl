@@ -70,12 +70,12 @@ proc add_group {name x y} {
     set tie [expr {[lsearch -exact $::spare_inputs_high $base] >= 0 ? $high : $low}]
     foreach term [$inst getITerms] {
       set mterm [$term getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+      if {[$mterm getIoType] ne "INPUT"} {
         continue
       }
-      if {[$mterm getName] eq "CLK"} {
+      if {[$mterm getSigType] eq "CLOCK"} {
         $term connect $::clock
-      } else {
+      } elseif {[$mterm getSigType] eq "SIGNAL"} {
         connect_tie $inst [$mterm getName] $tie
       }
     }
@@ -183,7 +183,17 @@ foreach inst $spares {
   set master [$inst getMaster]
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-puts [format "spare cells: %d, %.1f um2" [llength $spares] $area]
+set clocked 0
+foreach inst $spares {
+  set term [$inst findITerm CLK]
+  if {$term ne "NULL" && [$term getNet] eq $clock} {
+    incr clocked
+  }
+}
+puts [format "spare cells: %d, %.1f um2, %d flops on %s" [llength $spares] $area $clocked $clock_net]
+if {$clocked != 2 * $groups} {
+  error "spares: $clocked spare flops on $clock_net, not [expr {2 * $groups}]"
+}
 foreach pair $stepping_pairs {
   lassign $pair inst other
   lassign [$inst getLocation] x y
