@@ -445,14 +445,15 @@ row. The register port's 5 ns budgets are loose.
 Layout reports
 --------------
 
-Four short reports cover the layout targets that the sign-off command does not
+Five short reports cover the layout targets that the sign-off command does not
 judge. Each reads the LEFs and one DEF in its own OpenROAD session, writes
 ``REPORT_DIR/KEY.rpt`` and ends with one line, ``pass KEY ...`` or
 ``miss KEY ...``. The exit status is 0 on a pass, 1 on a miss and 2 when the
 report cannot run (a missing file, an empty set of objects or a layout without
 a clock tree). ``make layout-reports`` runs all four on ``REPORT_DEF``, and
 ``make layout-reports-selftest`` requires status 1 from each on its faulty
-case in tests/cases/.
+case in tests/cases/, and from the spare report on each of its faulty cases
+with the miss that the case names.
 
 .. list-table::
    :header-rows: 1
@@ -473,6 +474,12 @@ case in tests/cases/.
    * - ``clock_skew``
      - largest offset of a port register from its clock's register mean
      - 30 ps for ``clk`` and ``reg_clk``
+   * - ``spares``
+     - spare groups at the grid points over rows, their mix, ties, clocks
+       and share of the cell area, and the largest distance from a row site
+       to a group
+     - a group at every grid point over rows, the full mix, 2% of the cell
+       area, and three grid pitches (60 um)
 
 Utilization is the area of the standard cells, the taps and the macros over
 the core area. Fill and decap cells are left out. The specification sets the
@@ -543,3 +550,71 @@ instance, repairs timing only where a path needs it, and keeps every macro,
 port pin and pass-through flop where it stands. Its other changes are held to
 5% of the frozen design's instances. The frozen design closes with about 20 ps
 of setup slack at SS, so that resizing can absorb the added capacitance.
+
+Spare cells and steppings
+-------------------------
+
+The block is taped out as stepping A0 with spare cells in its base layers, so
+that a later change of function can be made in metal alone. Stepping A0 is the
+kit-updated layout of release 1.4. Stepping A1 (release 1.5) is the first such
+change.
+
+Spare groups stand on a square grid of 20 um pitch, centred on the core (14
+columns and 9 lines). A grid point that lies on a row, with a row above it,
+gets one group; points on a macro, its halo or the core margin get none. This
+gives 82 groups. Each group holds LVT cells of types that the kit update
+keeps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+   * - INVx2, NAND2x1, NOR2x1, DFFHQNx1
+     - 2 each
+   * - AND2x2, OR2x2, XOR2x1, AO22x1, OA22x2, BUFx4f
+     - 1 each
+   * - TIEHIx1, TIELOx1
+     - 1 each
+
+The kit has no OA22x1 in any threshold, so OA22x2 stands in the mix. A group is
+1.88 um2, and the 82 groups are 154.6 um2, 1.0% of the standard-cell area.
+Every input is tied to the group's own tie cells (NOR, OR and OA inputs high,
+every other input low) and every output is left open. The spare flops' data
+pins are tied low and their clock pins are on the core clock, so the tree
+builder hangs them on the nearest leaf and using one changes no clock-tree
+cell. They are in no scan chain. The spares are placed by the flow's ``spares``
+stage after the first global placement and legalized with the design. From
+then on they are held (fixed in place and kept from every repair, the hold
+trim and the kit update's replacement), and their names
+(``spare_c<column>r<line>_<cell>_<index>``) let a query find them. Synthesis
+never sees them.
+
+In rows that no macro interrupts, every site lies within p/√2 of a grid
+point, 14.1 um at the 20 um pitch p. The sites farthest from a group lie in the
+10 um pin channels between each replay RAM and the data RAM beside it, north
+and south. Between the halos these channels leave 7.8 um of rows, which fall
+between grid columns 1 and 2, so no group stands in them. They run from the
+core edge through the 46.8 um macro row, and the band's first grid line lies
+7.1 um inside the band. A site at a channel's far end is therefore 2.70 p from
+that line in y and at most 0.56 p from the nearest group's column in x, since
+the command table's bank covers column 2 there, which makes 2.76 p (55.2 um).
+The bar of the spare report is 3 p (60 um), which leaves 0.24 p for the
+legalizer's shift of a group and for the report's 1 um sampling. A change of
+pitch or floorplan moves the grid's first line in the band, and the bar must
+then be derived again.
+
+The ``ID`` register's low byte is the stepping, 0x00 for A0 and 0x01 for A1.
+Each bit comes from its own tie cell behind a wrapper (``stepping_tie``), kept
+through synthesis and placement, and the spares stage puts a tie cell of the
+other value beside each (``spare_id<bit>_TIEHIx1`` at A0). Global placement
+puts the eight ties next to the register file's read multiplexer, which they
+feed. A metal change flips a bit by moving one connection.
+
+A0's RTL, testbench and scripts stay as released in 1.4, so that make rebuilds
+A0's layouts. Release 1.4 commits a digest of A0's base (eco/a0_base.digest:
+the cells, their places and the geometry of every layer below V1 of the
+kit-updated layout, written by ``make a0-digest``). ``make a0-digest-check``
+compares a rebuild with it and fails on any difference, and the ECO's sign-off
+configuration compares the two files as a rebuilt view.
+

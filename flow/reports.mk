@@ -4,7 +4,10 @@ REPORT_CTS_DEF ?= $(REPORT_DEF)
 REPORT_SPEF ?=
 REPORT_DIR ?= $(BUILD)/pnr/reports
 REPORT_UNBUILT_DEF ?= $(BUILD)/pnr/placed.def
-LAYOUT_REPORTS := utilization slvt_share passthru clock_skew
+REPORT_BANNED ?= $(BUILD)/kit/banned_cells.txt
+LAYOUT_REPORTS := utilization slvt_share passthru clock_skew spares
+# the spares report has a faulty case for each fault, whose first line names the miss it must give
+SPARES_CASES = $(sort $(wildcard tests/cases/spares_faults_*.tcl))
 
 .PHONY: layout-reports layout-reports-selftest
 
@@ -16,19 +19,20 @@ layout-reports:
 	  def=$(REPORT_DEF); \
 	  if [ $$key = clock_skew ]; then def=$(REPORT_CTS_DEF); fi; \
 	  status=0; \
-	  REPORT_DEF=$$def REPORT_SPEF=$(REPORT_SPEF) REPORT_EDITS= REPORT_FILE=$(REPORT_DIR)/$$key.rpt \
+	  REPORT_DEF=$$def REPORT_SPEF=$(REPORT_SPEF) REPORT_BANNED=$(REPORT_BANNED) REPORT_EDITS= REPORT_FILE=$(REPORT_DIR)/$$key.rpt \
 	    $(OPENROAD) $(OPENROAD_FLAGS) scripts/layout_$$key.tcl > $(REPORT_DIR)/$$key.log 2>&1 || status=$$?; \
 	  tail -1 $(REPORT_DIR)/$$key.log; \
 	  if [ $$status -ne 0 ]; then failed=1; fi; \
 	done; \
 	exit $$failed
 
-# each report must miss (status 1) on its faulty case, not stop unread (status 2), and the skew
-# report must refuse a layout without a clock tree
+# each report must miss (status 1) on its faulty cases, not stop unread (status 2), the spares
+# report with the miss that each case names, and the skew report must refuse a layout without a
+# clock tree
 layout-reports-selftest:
 	@mkdir -p $(REPORT_DIR)/selftest
 	@failed=0; \
-	for key in $(LAYOUT_REPORTS); do \
+	for key in $(filter-out spares,$(LAYOUT_REPORTS)); do \
 	  def=$(REPORT_DEF); \
 	  if [ $$key = clock_skew ]; then def=$(REPORT_CTS_DEF); fi; \
 	  status=0; \
@@ -36,6 +40,18 @@ layout-reports-selftest:
 	    $(OPENROAD) $(OPENROAD_FLAGS) scripts/layout_$$key.tcl > $(REPORT_DIR)/selftest/$$key.log 2>&1 || status=$$?; \
 	  echo "$$key, faulty case: status $$status, $$(tail -1 $(REPORT_DIR)/selftest/$$key.log)"; \
 	  if [ $$status -ne 1 ]; then failed=1; fi; \
+	done; \
+	if [ -z "$(SPARES_CASES)" ]; then echo "spares: no faulty case in tests/cases"; failed=1; fi; \
+	for case in $(SPARES_CASES); do \
+	  name=$$(basename $$case .tcl); \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  status=0; \
+	  REPORT_DEF=$(REPORT_DEF) REPORT_SPEF= REPORT_BANNED=$(REPORT_BANNED) REPORT_EDITS=$$case REPORT_FILE= \
+	    $(OPENROAD) $(OPENROAD_FLAGS) scripts/layout_spares.tcl > $(REPORT_DIR)/selftest/$$name.log 2>&1 || status=$$?; \
+	  found="not given"; \
+	  if [ -n "$$expect" ] && grep '^miss: ' $(REPORT_DIR)/selftest/$$name.log | grep -qF -- "$$expect"; then found=given; fi; \
+	  echo "spares, $$name: status $$status, expected miss $$found: $$expect"; \
+	  if [ $$status -ne 1 ] || [ "$$found" != given ]; then failed=1; fi; \
 	done; \
 	status=0; \
 	REPORT_DEF=$(REPORT_UNBUILT_DEF) REPORT_SPEF= REPORT_EDITS= REPORT_FILE= \
