@@ -96,7 +96,7 @@ route-gate-selftest:
 
 ci: signoff-bench signoff-mutants signoff-coverage place check-floorplan slack-gate early route route-gate \
     equiv-final equiv-selftest macro-views-selftest kit-update-selftest eco eco-checks eco-route-gate \
-    pin-order-selftest standalone-sdc-selftest macro-drop-selftest hold-table-selftest
+    pin-order-selftest standalone-sdc-selftest macro-drop-selftest hold-table-selftest a0-digest-check a0-digest-selftest
 	@echo "ci: every check passed"
 
 # the last netlists of the flow are proved against the RTL
@@ -136,7 +136,7 @@ macro-drop-selftest:
 # frozen design and then of the ECO. a build step that fails stops its part, since later steps
 # need its files; every check runs whatever the others gave, and the target fails at the end
 # unless each passed and both sign-offs say SIGNOFF PASS
-SIGNOFF_BUILD_STEPS := synth place route gds layout-picture layout-picture-small macro-views
+SIGNOFF_BUILD_STEPS := synth place route gds layout-picture layout-picture-small macro-views kit-update
 SIGNOFF_CHECKS := check-floorplan slack-gate early route-gate equiv-final scan-shift scan-shift-selftest \
                   four-state four-state-selftest layout-reports layout-reports-selftest macro-views-selftest \
                   power-sources-check bench-gates hold-table hold-table-selftest

@@ -284,7 +284,8 @@ def main():
     for name in sorted(records):
         placement.update((" ".join((name,) + records[name]) + "\n").encode())
 
-    lines = ["design %s" % design, "def units %s" % units, "components %d" % len(records)]
+    lines = ["# written by scripts/base_digest.py (make a0-digest) from a layout's DEF and merged GDS",
+             "design %s" % design, "def units %s" % units, "components %d" % len(records)]
     lines += ["master %s %d" % (master, masters[master]) for master in sorted(masters)]
     lines.append("placement sha256 %s" % placement.hexdigest())
     lines.append("base layers %s" % " ".join("%d/%d" % pair for pair in sorted(base)))
