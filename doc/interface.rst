@@ -8,6 +8,9 @@ packs read data, responses and credit returns into flits for the host. This
 document specifies what is seen at the ports and registers. It is complete
 enough to write a testbench from. The internal structure is in the design plan.
 
+Two steppings are specified, A0 and A1. They differ only in the ``ID``
+register's stepping field and in the meaning of a ``REPLAY_TIMEOUT`` of 0.
+
 All cycle counts are in ``clk`` cycles unless a ``reg_clk`` cycle is named. A
 transfer on a valid/ready interface takes place in a cycle in which both valid
 and ready are high at the rising edge of ``clk`` that ends the cycle. Cycle 0
@@ -472,7 +475,9 @@ and no new flit is started while the window is full.
 - When flits are unacknowledged and no acknowledgement or nak of a number in
   the window has arrived for ``REPLAY_TIMEOUT`` cycles, the block replays from
   the oldest unacknowledged flit, as for a nak of that number. An ignored
-  acknowledgement or nak does not restart this count.
+  acknowledgement or nak does not restart this count. A value of 0 acts as
+  65536 at stepping A0 and turns the time-out replay off at A1 (see `Time-out
+  off`_).
 - Each nak or time-out of the same number as the one before adds to a count,
   which any acknowledgement that releases a flit clears. When the count passes
   ``REPLAY_LIMIT`` the block sets ``STATUS.link_error``. Replay goes on.
@@ -484,6 +489,33 @@ written there.
 The host follows the same receive rules for the block's flits, so a replayed
 flit that was already taken is a duplicate. The host must also replay after a
 time-out of its own, because the block sends only one nak for a gap.
+
+Time-out off
+~~~~~~~~~~~~
+
+At stepping A1 a ``REPLAY_TIMEOUT`` of 0 turns the time-out replay off, for
+link bring-up with a host that holds acknowledgements back for longer than
+65,536 cycles. Values 1 to 65535 keep their meaning. Naks, the window and
+``REPLAY_LIMIT`` work as with the time-out on.
+
+Without the time-out the block replays only on a nak, and the host sends a nak
+only when a later flit shows it a gap. A flit lost on ``ltx`` at the end of a
+burst is therefore not recovered while the time-out is off. With flits 10 to 12
+outstanding and flit 12 lost, for example, the host acknowledges up to 11 and
+sends nothing more. Flit 12 is replayed only after a nak that a later flit
+brings about, or once a nonzero value is written to ``REPLAY_TIMEOUT``. Until
+then the responses, read data and credit returns that flit 12 carries are held
+up. A host that waits for those credits can run short of them and stop sending
+commands, and then no later flit comes.
+
+An acknowledgement lost at the end of a burst is not recovered either. The host
+has taken every flit, but the last ones stay unacknowledged and hold their
+places in the window until a later flit is acknowledged or a nonzero value is
+written.
+
+The count of cycles without acknowledgement runs on while the time-out is off.
+When a nonzero value is written with flits unacknowledged, the replay starts
+when the count, which wraps at 65536, next reaches the value written.
 
 Credits
 -------
@@ -640,8 +672,8 @@ writes. Counters saturate, and a write of any value to a counter clears it.
      - ``ID``
      - 31:0
      - RO
-     - 0x4B50_0100
-     - block identifier
+     - 0x4B50_0100 at A0, 0x4B50_0101 at A1
+     - block identifier and stepping
    * - 0x01
      - ``RX_TEMPLATE_EN``
      - 15:0
@@ -684,7 +716,8 @@ writes. Counters saturate, and a write of any value to a counter clears it.
      - 15:0
      - RW
      - 512
-     - cycles without acknowledgement before a replay; 0 acts as 65536
+     - cycles without acknowledgement before a replay; 0 acts as 65536 at A0
+       and turns the time-out replay off at A1
    * - 0x08
      - ``ECC_INJECT``
      - 5:0
@@ -730,6 +763,24 @@ writes. Counters saturate, and a write of any value to a counter clears it.
      - counter
      - 0
      - bits 15:0 replays started by nak, 31:16 replays started by time-out
+
+The ``ID`` register holds three fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 31:16
+     - ``block``
+     - 0x4B50
+   * - 15:8
+     - ``version``
+     - 0x01
+   * - 7:0
+     - ``stepping``
+     - 0x00 at A0, 0x01 at A1
 
 When a register write and an internal update meet in one cycle, a write to
 ``ECC_INJECT`` wins over the clearing of an applied bit, a link error wins over

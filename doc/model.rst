@@ -8,7 +8,9 @@ transmit rules of the interface specification. ``model/txpipe.m`` describes
 the transmit side of ``tl_pack`` and ``tl_replay`` cycle by cycle, from the
 registered choice flags to the ``ltx`` port and the replay buffer. ``make
 model`` generates each verifier with rumur, compiles it and runs it (see
-`Running the models`_).
+`Running the models`_). The replay model is also run with the block's time-out
+off, as a ``REPLAY_TIMEOUT`` of 0 sets it at stepping A1 (see `Time-out off at
+stepping A1`_).
 
 Replay protocol model
 ---------------------
@@ -20,7 +22,8 @@ for flits and an in-order channel for acknowledgements. A sender starts a
 flit only when its link has room, and a receiver takes a flit only when its
 acknowledgement channel has room. Either side may time out whenever it has
 unacknowledged flits, is not replaying, and neither its own link nor its
-acknowledgement channel holds anything.
+acknowledgement channel holds anything. The block does so only while its
+time-out is on.
 
 Flits carry the payload the credit loops need. Host flits carry at most one
 read command and the host's response-slot and read-line credits. Block flits
@@ -204,6 +207,63 @@ every line produces an R through the pipeline.
        naks and acknowledgements delivered, credits returned); a state that
        is not drained and cannot change is reported by rumur as a deadlock
 
+Time-out off at stepping A1
+---------------------------
+
+At stepping A1 a ``REPLAY_TIMEOUT`` of 0 turns the block's time-out replay off.
+In the replay model the setting is the state variable ``timeout_on``, which the
+rule "block times out" requires. Two constants set it at reset and decide
+whether software may write a nonzero value later. ``make model`` makes the two
+A1 copies of ``model/replay.m`` by changing these constants with sed, so every
+run checks the same rules, sizes, invariants and liveness property.
+
+.. list-table:: Runs of the replay protocol model
+   :header-rows: 1
+
+   * - target
+     - ``TIMEOUT_OFF``
+     - ``NONZERO_WRITE``
+     - setting
+     - expected result
+   * - ``model-replay``
+     - false
+     - false
+     - time-out on (A0, or A1 with a nonzero value)
+     - no error
+   * - ``model-replay-off``
+     - true
+     - false
+     - time-out off from reset
+     - deadlock after a lost block flit
+   * - ``model-replay-write``
+     - true
+     - true
+     - time-out off from reset until software writes a nonzero value
+     - no error
+
+``timeout_on`` never changes in ``model-replay``, which has the same states as
+before the setting was added. The host keeps its own time-out in every run,
+because the register belongs to the block.
+
+With the time-out off, the last flit that the block sends can be lost with
+nothing behind it. The host sees a gap only when a later flit arrives, so it
+sends no nak, and the block never replays (counterexample 4). Rumur's deadlock
+check finds this during the search, ahead of the liveness pass, so the run
+reports a deadlock. ``model-replay-off`` is an expected failure. It passes only
+when the verifier exits with status 1 after one error, the error is a deadlock,
+and the last loss in the trace is "ltx loses a flit". A verifier that finds no
+error or another error, runs past five minutes or cannot be built fails the
+target. The run uses one thread, which keeps the search breadth first, so its
+trace is the shortest one and the same in every run.
+
+In ``model-replay-write`` the rule "software writes a nonzero REPLAY_TIMEOUT"
+can fire in any state with the time-out off, during losses too. Its states
+include every state reachable with the time-out off, and the invariants, the
+deadlock check and the liveness property hold in all of them. A nak brought
+about by a later flit is part of every run, since the host naks the first gap
+it sees. In the stuck states of counterexample 4 the block has nothing more to
+send, so only the write recovers them.
+
 Decisions
 ---------
 
@@ -262,32 +322,61 @@ plan must state it.
        and without template 0 due credits are never sent. This was found
        while writing the choice function. The models run with every template
        enabled and do not check it.
+   * - At stepping A1 a ``REPLAY_TIMEOUT`` of 0 turns off the block's time-out
+       replay alone. Naks, the window, the replay limit and the host's own
+       time-out are unchanged.
+     - The model has to know which rules the setting removes.
+   * - With the time-out off, the count of cycles without acknowledgement runs
+       on. After a nonzero value is written, the replay starts when the count
+       next reaches that value.
+     - The model has no count and takes the time-out at any point after the
+       write once the link back is quiet, so it covers every value of the
+       count. The bench needs a rule for when the replay follows the write.
 
 Results
 -------
 
-Both models were run by ``make model`` with 12 threads.
+Every run was made by ``make model`` with ``MODEL_THREADS=4``.
 
 .. list-table::
    :header-rows: 1
 
-   * - model
+   * - target
      - state size
      - states
      - rules fired
      - time
-   * - ``replay.m``
-     - 373 bits
+     - result
+   * - ``model-replay``
+     - 375 bits
      - 7,992,704
      - 30,129,088
-     - 82 s
-   * - ``txpipe.m``
+     - 158 s
+     - ``No error found``
+   * - ``model-txpipe``
      - 272 bits
      - 8,482,240
      - 58,723,456
-     - 44 s
+     - 139 s
+     - ``No error found``
+   * - ``model-replay-off``
+     - 375 bits
+     - 218
+     - 438
+     - 0 s
+     - deadlock, as expected
+   * - ``model-replay-write``
+     - 375 bits
+     - 11,264,256
+     - 44,185,536
+     - 248 s
+     - ``No error found``
 
-Both report ``No error found``. The whole ``make model`` took 2 min 22 s.
+The whole ``make model`` took 10 min 15 s. ``model-replay`` has the states
+and rules fired that it had before the time-out setting was added.
+``model-replay-write`` is the longest run. On four threads it took 248 s of
+its 300 s (243 s and 270 s in two earlier runs), so a heavily loaded machine
+can take it past the limit.
 
 Counterexamples
 ---------------
@@ -323,6 +412,78 @@ number 0 for the new flit of the next lap, and the old nak of 0 arrived, found
 0 in the window and released flit 3, which the host had not taken. The host model now delivers naks and acknowledgements
 in order, and the decision on ``lrx_ack`` order records the requirement.
 
+**4. Lost last flit with the time-out off** (``model-replay-off``, the expected
+failure). The verifier's trace, cut to the steps that matter, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - rule fired
+     - effect
+   * - 1
+     - block returns a command credit
+     - The block owes the host its one command credit.
+   * - 2
+     - block starts a flit
+     - Block flit 0 carries the credit. One flit is unacknowledged.
+   * - 3 to 5
+     - host returns credits, block takes a flit, host takes an
+       acknowledgement
+     - Host flit 0 returns the host's response and line credits. The block
+       takes it and acknowledges 0, which releases it.
+   * - 6
+     - ltx loses a flit
+     - Block flit 0 is lost. The host still expects 0 and has acknowledged
+       none of the block's flits.
+   * - 7
+     - losses end
+     - Nothing is in flight and no rule can fire.
+
+Flit 0 is the last flit of its burst. The host holds no command credit, so it
+sends no read, and the block has nothing more to send. No later flit shows the
+host a gap, so no nak comes, and with ``timeout_on`` false the rule "block
+times out" never fires. The verifier reports:
+
+.. code-block:: text
+
+   The following is the error trace for the error:
+
+           deadlock
+
+   Startstate "reset" fired.
+   ...
+   Rule "ltx loses a flit" fired.
+   ...
+   Rule "losses end" fired.
+   lossy:false
+   ----------
+
+   End of the error trace.
+   ...
+   Status:
+
+           1 error(s) found.
+
+   State Space Explored:
+
+           218 states, 438 rules fired in 0s.
+
+The lost flit held the host's only command credit, so the host can send no
+command until it is replayed, which is the shortage of credits that the
+interface specification describes. The trace has a burst of one flit. In a
+longer burst the flits before the lost one are acknowledged, and the last one
+is stuck in the same way.
+
+The same setting has a second stuck state, which this run does not report
+because its trace is longer. A copy of ``model/replay.m`` with the
+time-out off and the rule "ltx loses a flit" disabled stopped on it after 17
+steps. The acknowledgement of the block's last flit is lost on ``lrx_ack``, so
+the host has every flit but the block keeps the last one unacknowledged, in its
+window, until a later flit is acknowledged. The copy is not a ``make model``
+target, and ``model-replay-off`` rejects its trace, whose last loss is an
+acknowledgement. The interface specification states both outcomes.
+
 Left out
 --------
 
@@ -332,7 +493,17 @@ Left out
   timer adds duplicates, which the receive rules drop, but this is not
   checked.
 - The replay count and ``REPLAY_LIMIT``, ``STATUS.link_error``, and every
-  register write during traffic.
+  register write during traffic other than the nonzero ``REPLAY_TIMEOUT``
+  write of ``model-replay-write``.
+- In the A1 runs, a write of 0 that turns the time-out off again, writes with
+  the time-out on, and how long after the write the replay comes, since the
+  model counts no cycles.
+- Every state of ``model-replay-off`` past its first error. It stops after
+  218 states, and ``model-replay-write`` searches all the states reachable
+  with the time-out off.
+- Recovery of a stuck state by a later flit. With one tag and one command
+  credit the model's host has nothing more to send once the lost flit held its
+  credit, line or R, where a real host may go on sending commands.
 - Writes, write-line credits and write R's. The transmit model sends only
   read R's, and command credits and template 0 appear only in the protocol
   model, because the transmit model ran past five minutes with them.
@@ -350,11 +521,14 @@ Left out
 Running the models
 ------------------
 
-``make model`` runs outside CI. For each model it generates C with rumur,
-compiles it with ``cc -O2 -mcx16 -lpthread``, runs the verifier under a
-five-minute ``timeout`` and fails unless the log says ``No error found``.
-``MODEL_THREADS`` (12) sets the verifier's threads when the C is generated.
-Logs are kept in ``build/model/``. Empty queue entries, released window
+``make model`` runs outside CI. For each run it generates C with rumur,
+compiles it with ``cc -O2 -mcx16 -lpthread`` and runs the verifier under a
+five-minute ``timeout``. ``model-replay``, ``model-txpipe`` and
+``model-replay-write`` fail unless the log says ``No error found``, and
+``model-replay-off`` fails unless it shows the deadlock of counterexample 4.
+``MODEL_THREADS`` (12) sets the verifier's threads when the C is generated,
+except for ``model-replay-off``, which runs on one. The models, the A1 copies
+and the logs are kept in ``build/model/``. Empty queue entries, released window
 entries and idle pipeline registers are undefined in both models, so that
 they do not multiply the states.
 
@@ -389,3 +563,10 @@ Each counterexample and decision is carried by a testbench run.
    * - ``+test=credits``
      - ``TX_TEMPLATE_EN`` written to zero; bits 0, 1 and 15 read back as one,
        and a one-line read and its R still complete
+   * - ``+test=replay`` at stepping A1
+     - ``REPLAY_TIMEOUT`` at 0 and a burst whose last flit is dropped on
+       ``ltx`` after the earlier flits are acknowledged, with no later flit.
+       No replay may start for more than 65,536 cycles, and ``TX_REPLAYS``
+       bits 31:16 must not change. Once a nonzero value is written the lost
+       flit is replayed and the credits it carried reach the host
+       (counterexample 4).

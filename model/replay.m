@@ -14,6 +14,10 @@ const
   RSP_CREDITS : 1;
   LINE_CREDITS : 1;
 
+  -- REPLAY_TIMEOUT 0 at stepping A1, and a nonzero write by software at any time
+  TIMEOUT_OFF : false;
+  NONZERO_WRITE : false;
+
 type
   seq_t : 0..SEQ_MOD-1;
   serial_t : 0..SERIAL_MOD-1;
@@ -127,6 +131,7 @@ var
   lrx_ack : acks_t;
   ltx_ack : acks_t;
   lossy : boolean;
+  timeout_on : boolean;
 
 function distance(origin : seq_t; target : seq_t) : 0..SEQ_MOD-1;
 begin
@@ -474,6 +479,7 @@ begin
   lrx_ack.count := 0;
   ltx_ack.count := 0;
   lossy := true;
+  timeout_on := !TIMEOUT_OFF;
 end;
 
 -- block receive
@@ -620,7 +626,7 @@ end;
 
 -- a time-out is taken only once the link back is quiet, as with a timer longer than the round trip
 rule "block times out"
-  block.tx.unacked > 0 & !block.tx.replaying & ltx.count = 0 & lrx_ack.count = 0
+  timeout_on & block.tx.unacked > 0 & !block.tx.replaying & ltx.count = 0 & lrx_ack.count = 0
 ==>
 begin
   time_out(block.tx);
@@ -705,6 +711,15 @@ rule "host times out"
 ==>
 begin
   time_out(host.tx);
+end;
+
+-- register write
+
+rule "software writes a nonzero REPLAY_TIMEOUT"
+  NONZERO_WRITE & !timeout_on
+==>
+begin
+  timeout_on := true;
 end;
 
 -- loss
