@@ -501,3 +501,72 @@ What each lever gained
 * The scan links' cells fell from 304 to 100 (5.9 um2) with the tree stage's
   repair gone; 13 of their chains are needed at FF.
 
+
+Flow against sign-off, release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The difference between a flow session with both corners loaded and one with
+FF alone was traced on route-19's final database and SPEF (run port-ref-1). It
+did not come from the number of corners. The port budgets' input and output
+delays are set against a reference register, the one whose clock arrival lies
+nearest the registers' mean arrival over the loaded corners, and that register
+is taken once, when the constraints are read. Every stage after the clock tree
+read the constraints right after the database, before any wire was estimated
+or extracted, so the reference was taken on a tree without wires (mean FF
+arrival 114.6 ps, against 192.1 ps once wired). With FF alone it was
+``u_pack.u_stream.g_entry[4].data[119]``, 7.9 ps early on the wired tree; with
+both corners it was a command-table register 0.2 ps from the wired mean. Every
+other term of a port's hold path agreed: the driving cell is timed from the
+corner's own library (26.24 ps slew at ``pt_in[100]`` in both), and the wires
+and the capturing clock were the same.
+
+.. list-table:: Hold slack at FF from three input ports, route-19 (ps)
+   :header-rows: 1
+
+   * - session
+     - ``pt_in[100]``
+     - ``mc_rd_data[100]``
+     - ``lrx_flit[100]``
+   * - both corners, constraints read before the wires
+     - 44.94
+     - 31.23
+     - 59.08
+   * - FF alone, constraints read before the wires
+     - 37.46
+     - 23.75
+     - 51.60
+   * - both corners, after the extracted wires
+     - 45.11
+     - 31.40
+     - 59.25
+   * - FF alone, after the extracted wires
+     - 45.12
+     - 31.41
+     - 59.26
+   * - FF alone, after the sign-off's FF parasitics
+     - 42.86
+     - 29.11
+     - 55.89
+   * - the sign-off's FF run
+     - 42.45
+     - 28.60
+     - 55.39
+
+The cause is the flow's, and the flow now reads the constraints once the wires
+are estimated (clock tree repair, global route, hold stage, route) or
+extracted (final stage, the ECO's stages, the hold table's sessions). Read on
+the same wires, the two sessions agree within 0.1 ps, and on the sign-off's
+parasitics the flow lands within 0.5 ps of the sign-off; the 3 to 4 ps left
+between the flow's own figures and the sign-off's come from the two
+extractions and were not traced. The FF session of release 1.3 was therefore
+about 7.5 ps pessimistic at these ports, not the two-corner one optimistic,
+and the "10 ps easier" of attempts a3 and a4 above was read with this bias;
+their databases were not rechecked. The hold stage stays at FF alone, as the
+sign-off times a corner. Route-20, the first layout with the change (and with
+the spares), has 3,252 hold cells of 257.2 um2 (``make hold-table``) against
+route-19's 3,688 and 274.9 um2.
+
+The two port-clock levers of attempts a1 and a4 (asked latencies at the tree
+builder, and leaf buffers moved to earlier taps by flow/port_clocks.tcl) were
+off in release 1.3 and are taken out of the flow in release 1.4; their results
+stand in the tables above.
