@@ -5,35 +5,35 @@ knickpoint_tl,bench_cmd_latency_cycles,6
 knickpoint_tl,bench_rsp_latency_cycles,5
 knickpoint_tl,bench_rx_flits_per_cycle,1
 knickpoint_tl,bench_tx_flits_per_cycle,1
-knickpoint_tl,cell_area_um2,15051.7
+knickpoint_tl,cell_area_um2,15204.1
 knickpoint_tl,core_area_um2,52970.9
 knickpoint_tl,die_area_um2,53990.3
 knickpoint_tl,excepted_endpoints,4218
 knickpoint_tl,exceptions,16
-knickpoint_tl,hold_slack_ns,0.001924
+knickpoint_tl,hold_slack_ns,0.000907
 knickpoint_tl,max_delays_ns,0.7407
 knickpoint_tl,period_ns,0.7407
-knickpoint_tl,power_mw,94.9471
-knickpoint_tl,setup_slack_ns,0.017338
-knickpoint_tl,synth_cells,75535
+knickpoint_tl,power_mw,96.3002
+knickpoint_tl,setup_slack_ns,0.041843
+knickpoint_tl,synth_cells,75818
 knickpoint_tl,timed_endpoints,92947
-knickpoint_tl,wire_length_um,1.18081e+06
+knickpoint_tl,wire_length_um,1.19105e+06
 knickpoint_tl_eco,bench_banks_peak_at_mc,256
 knickpoint_tl_eco,bench_banks_peak_entries,288
 knickpoint_tl_eco,bench_cmd_latency_cycles,6
 knickpoint_tl_eco,bench_rsp_latency_cycles,5
 knickpoint_tl_eco,bench_rx_flits_per_cycle,1
 knickpoint_tl_eco,bench_tx_flits_per_cycle,1
-knickpoint_tl_eco,cell_area_um2,15076.5
+knickpoint_tl_eco,cell_area_um2,15237.6
 knickpoint_tl_eco,core_area_um2,52970.9
 knickpoint_tl_eco,die_area_um2,53990.3
 knickpoint_tl_eco,excepted_endpoints,4218
 knickpoint_tl_eco,exceptions,16
-knickpoint_tl_eco,hold_slack_ns,0.00196
+knickpoint_tl_eco,hold_slack_ns,0.001791
 knickpoint_tl_eco,max_delays_ns,0.7407
 knickpoint_tl_eco,period_ns,0.7407
-knickpoint_tl_eco,power_mw,96.0555
-knickpoint_tl_eco,setup_slack_ns,0.013284
-knickpoint_tl_eco,synth_cells,75535
+knickpoint_tl_eco,power_mw,97.5866
+knickpoint_tl_eco,setup_slack_ns,0.020991
+knickpoint_tl_eco,synth_cells,75818
 knickpoint_tl_eco,timed_endpoints,92947
-knickpoint_tl_eco,wire_length_um,1.18186e+06
+knickpoint_tl_eco,wire_length_um,1.19193e+06
