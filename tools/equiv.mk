@@ -12,6 +12,8 @@ EQUIV_SCAN_OUTPUTS ?= scan_out
 EQUIV_SCAN_CONSTANTS ?= scan_en test_mode
 EQUIV_BUDGET_S ?= 600
 EQUIV_RUN ?= $(basename $(notdir $(EQUIV_NETLIST)))
+# folder whose rtl/ the reference is built from, when it is not the project's (stepping A1's copy)
+EQUIV_SOURCES ?=
 EQUIV_DIR = $(BUILD)/equiv/$(EQUIV_RUN)
 
 .PHONY: equiv equiv-selftest
@@ -22,11 +24,13 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_LIBS)
 	test -d $(EQUIV_STAGES)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)
-	$(SYNTH) tools/equiv.tcl $(EQUIV_DIR) $(EQUIV_NETLIST) $(realpath $(EQUIV_STAGES)) \
-	  $(EQUIV_TOP) "$(EQUIV_PARAMETERS)" $(EQUIV_SCAN) "$(EQUIV_CLOCKS)" \
+	$(if $(EQUIV_SOURCES),run=$$(realpath $(EQUIV_DIR)) && netlist=$$(realpath $(EQUIV_NETLIST)) && \
+	  cd $(EQUIV_SOURCES) && )$(SYNTH) $(if $(EQUIV_SOURCES),$(CURDIR)/)tools/equiv.tcl \
+	  $(if $(EQUIV_SOURCES),$$run $$netlist,$(EQUIV_DIR) $(EQUIV_NETLIST)) \
+	  $(realpath $(EQUIV_STAGES)) $(EQUIV_TOP) "$(EQUIV_PARAMETERS)" $(EQUIV_SCAN) "$(EQUIV_CLOCKS)" \
 	  "$(EQUIV_SCAN_OUTPUTS)" "$(EQUIV_SCAN_CONSTANTS)" \
-	  $(EQUIV_BUDGET_S) $(THREADS) $(realpath $(EQUIV_LIBS)) > $(EQUIV_DIR)/prepare.log 2>&1 \
-	  || { tail -20 $(EQUIV_DIR)/prepare.log; exit 1; }
+	  $(EQUIV_BUDGET_S) $(THREADS) $(realpath $(EQUIV_LIBS)) > $(abspath $(EQUIV_DIR))/prepare.log 2>&1 \
+	  || { tail -20 $(abspath $(EQUIV_DIR))/prepare.log; exit 1; }
 	grep '^equiv:' $(EQUIV_DIR)/prepare.log
 	cd $$(realpath $(EQUIV_DIR)) && status=0 \
 	  && { timeout $$(( $(EQUIV_BUDGET_S) + 300 )) $(EQUIV) --config in/job.yaml > out/run.log 2>&1 || status=$$?; } \
