@@ -22,6 +22,8 @@ include flow/views.mk
 include eco/kit.mk
 include eco/eco.mk
 include eco/digest.mk
+include eco/a1.mk
+include eco/a1_layout.mk
 
 .PHONY: help ci signoff-bench signoff-mutants signoff-coverage early slack-gate slack-gate-selftest \
         route-gate route-gate-selftest macro-views macro-views-selftest equiv-placed equiv-final signoff signoff-run power-sources power-sources-check \
@@ -133,9 +135,9 @@ macro-drop-selftest:
 	    echo "macro-drop-selftest: $$case passed but must fail"; exit 1; fi; done
 
 # every result from a clean build, then the project's checks and the whole sign-off, first of the
-# frozen design and then of the ECO. a build step that fails stops its part, since later steps
-# need its files; every check runs whatever the others gave, and the target fails at the end
-# unless each passed and both sign-offs say SIGNOFF PASS
+# frozen design, then of the ECO (stepping A0) and then of stepping A1. a build step that fails
+# stops its part, since later steps need its files; every check runs whatever the others gave,
+# and the target fails at the end unless each passed and the three sign-offs say SIGNOFF PASS
 SIGNOFF_BUILD_STEPS := synth place route gds layout-picture layout-picture-small macro-views kit-update
 SIGNOFF_CHECKS := check-floorplan slack-gate early route-gate equiv-final scan-shift scan-shift-selftest \
                   four-state four-state-selftest layout-reports layout-reports-selftest macro-views-selftest \
@@ -145,10 +147,16 @@ ECO_CHECKS := kit-update-selftest eco-checks eco-checks-selftest eco-route-gate 
               equiv-eco pin-order-check pin-order-selftest standalone-sdc-selftest eco-hold-table \
               a0-digest-check a0-digest-selftest
 ECO_CONFIG := signoff/knickpoint_tl_eco.toml
+# stepping A1: the patched copy, its reference netlist and the metal-only change on the ECO database
+A1_BUILD_STEPS := a1-src a1-synth a1-eco a1-views
+A1_CHECKS := a1-bench a1-bench-on-a0 a1-selftest equiv-a1 a1-route-gate
+A1_CONFIG := signoff/knickpoint_tl_a1.toml
+# cores for each whole sign-off; empty gives it every core
+SIGNOFF_JOBS ?=
 
 signoff:
 	rm -rf $(BUILD)/syn $(BUILD)/pnr $(BUILD)/equiv $(BUILD)/netsim $(BUILD)/macros $(BUILD)/kit \
-	  $(BUILD)/eco $(BUILD)/views
+	  $(BUILD)/eco $(BUILD)/views $(BUILD)/a1
 	$(MAKE) --no-print-directory signoff-run
 
 signoff-run:
@@ -158,7 +166,7 @@ signoff-run:
 	run_checks() { for check in "$$@"; do echo "== make $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; }; \
 	run_signoff() { echo "== signoff run $$1"; \
-	  signoff run $$1 --out $(SIGNOFF_OUT)/$$2 | tee $(BUILD)/signoff_$$2.log || true; \
+	  signoff run $$1 $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out $(SIGNOFF_OUT)/$$2 | tee $(BUILD)/signoff_$$2.log || true; \
 	  tail -1 $(BUILD)/signoff_$$2.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff:$$2"; }; \
 	run_steps $(SIGNOFF_BUILD_STEPS) || exit 1; \
 	run_checks $(SIGNOFF_CHECKS); \
@@ -168,11 +176,17 @@ signoff-run:
 	  run_checks $(ECO_CHECKS); \
 	  run_signoff $(ECO_CONFIG) knickpoint_tl_eco; \
 	  run_checks macro-drop-eco; \
+	  if run_steps $(A1_BUILD_STEPS); then \
+	    run_checks $(A1_CHECKS); \
+	    run_signoff $(A1_CONFIG) knickpoint_tl_a1; \
+	  else \
+	    failed="$$failed a1-build"; \
+	  fi; \
 	else \
-	  failed="$$failed eco-build"; \
+	  failed="$$failed eco-build a1-build"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
-	echo "signoff: every check passed and both sign-offs say SIGNOFF PASS"
+	echo "signoff: every check passed and the three sign-offs say SIGNOFF PASS"
 
 # the ECO's routed timing at both corners, router markers, opens and antennas
 eco-route-gate: $(ECO_DEF)
