@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Findings DR-1 to DR-9 come
-from the first review and SR-1 to SR-5 from a second one. CG-1 to CG-5 come
+from the first review and SR-1 to SR-5 from a second one. DR-10 to DR-14 come
+from the review of the plan for spare cells and stepping A1, before release
+1.4's layout and A1's RTL. CG-1 to CG-5 come
 from the review of the clock gating plan of release 1.1 (doc/clock_gating.rst),
 before its RTL was written; for CG-1 to CG-3 each fault was also built into a
 copy of the release 1.1 RTL and run against the testbench (run cg-faults). Each fault below was
@@ -174,3 +176,59 @@ names are the testbench runs (``+test=NAME``) and the flow's records in runs/.
      - low
      - They come from run power-1.0 (runs/power.rst).
      - Text only.
+   * - DR-10
+     - With the stepping as an RTL parameter, release 1.5 edits the replay
+       unit's RTL that A0 was synthesized from. The rule for ECOs keeps a
+       frozen design's RTL and scripts as they were, and any shift in A0's
+       netlist moves its placement, so A0 no longer rebuilds.
+     - high
+     - A0's RTL, testbench and scripts stay as released in 1.4. A1's RTL and
+       testbench changes are a patch (eco/a1.patch) that make applies to a
+       copy, and A1's reference netlist and testbench come from the copy.
+     - A1's sign-off configuration names the patched copy (eco/a1_design.json).
+       ``make a0-digest-check`` in every build from release 1.5 on.
+   * - DR-11
+     - A1's frozen table compares A1 with the eco-20 of the same build. A
+       rebuild of eco-20 that moved one buffer would pass ``base_layers``, and
+       A1 would no longer match A0's masks.
+     - high
+     - Release 1.4 commits a digest of A0's cells, places and base-layer
+       geometry (eco/a0_base.digest), and a build that differs fails.
+       ``make signoff`` signs off all three configurations from release 1.5
+       on.
+     - ``make a0-digest-selftest``: a cell moved one site and a swapped master
+       are refused. The ECO configuration's ``rebuilt`` check.
+   * - DR-12
+     - With ``REPLAY_TIMEOUT`` 0 at A1, flits 10 to 12 outstanding and flit
+       12 lost, the host acknowledges up to 11 and, with no later flit, sends
+       no nak. A0 replays flit 12 after 65,536 cycles, A1 never does, and with
+       the host short of credits the link hangs.
+     - high
+     - The interface specification states the setting's outcome (recovery
+       only by a nak that a later flit brings about, or once a nonzero value
+       is written). The replay model gained the setting before A1's RTL.
+     - ``make model``: the time-out-off run must end in this deadlock, and
+       the run with a nonzero write passes. The A1 testbench's ``replay``
+       run: a read's last flit lost, no replay in 66,000 cycles, and the flit
+       replayed after a nonzero write.
+   * - DR-13
+     - The spare mix named OA22x1, which ASAP7 lacks in every threshold, so
+       the insertion stops or leaves each group one cell short, and a report
+       that checks only missing groups passes. The area was given as 1.3%,
+       but 80 groups of 1.88 um2 are 150 um2, 1.0%.
+     - medium
+     - OA22x2 in the mix, 154.6 um2 (1.02%). The spare report checks each
+       group's full mix.
+     - The spare report's faulty case of a group short of one NAND2x1
+       (``make layout-reports-selftest``).
+   * - DR-14
+     - About 80 groups on a 25 um grid need 50,000 um2 of rows, but the rows
+       outside the macros are at most 35,350 um2, about 57 points, so the
+       expected count and the distance bar were undefined.
+     - medium
+     - A 20 um grid over the rows outside macros and halos (82 groups). A
+       missing group is a grid point over rows without one, and the plan
+       derives the distance bar (three pitches) from the pitch.
+     - The spare report's faulty cases of a removed group and of four
+       removed groups past the distance bar.
+

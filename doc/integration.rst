@@ -554,6 +554,47 @@ The ECO's report ``build/eco/reports/eco_changes.rpt`` counts the swapped,
 replacement, resized, added and removed cells against the frozen database in
 the same way as the checks.
 
+Steppings A0 and A1
+-------------------
+
+The block is taped out as stepping A0, the kit-updated database of release
+1.4, with 82 groups of spare cells in its base layers (doc/plan.rst). Stepping
+A1 (release 1.5) is made from A0 in metal alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0
+     - A1
+   * - ``ID``
+     - 0x4B50_0100
+     - 0x4B50_0101
+   * - ``REPLAY_TIMEOUT`` of 0
+     - acts as 65536
+     - turns the time-out replay off
+   * - every other register, the ports, the timing model's arcs
+     - as specified
+     - unchanged
+   * - masks
+     - the full set
+     - M1 to M5 and V1 to V4 change; V0, V5 to V9, M6 to M9 and the pad layer
+       and every base layer are A0's
+
+With the time-out off at A1 a flit lost at the end of a burst is recovered
+only by a nak that a later flit brings about, or once a nonzero value is
+written, and the responses and credits that it carries are held up until then
+(doc/interface.rst). Software should turn the time-out off only for link
+bring-up. A write of a nonzero value with flits outstanding can start the
+first time-out up to 65,536 cycles later than the value, since the count runs
+on while it is off.
+
+A1 keeps A0's outline, pins, pin order, macros, clock tree and every cell in
+its place, so the chip's floorplan and routing to the block serve both. Its
+views are in ``build/views/a1/`` (``make a1-views``), timed with the updated
+kit; the timing model's figures move only on the replay time-out's paths from
+``REPLAY_TIMEOUT``, which are inside the block.
+
 Hand-off views
 --------------
 

@@ -18,6 +18,21 @@ knickpoint_tl,setup_slack_ns,0.041843
 knickpoint_tl,synth_cells,75818
 knickpoint_tl,timed_endpoints,92947
 knickpoint_tl,wire_length_um,1.19105e+06
+knickpoint_tl_a1,bench_banks_peak_at_mc,256
+knickpoint_tl_a1,bench_banks_peak_entries,288
+knickpoint_tl_a1,bench_cmd_latency_cycles,6
+knickpoint_tl_a1,bench_rsp_latency_cycles,5
+knickpoint_tl_a1,bench_rx_flits_per_cycle,1
+knickpoint_tl_a1,bench_tx_flits_per_cycle,1
+knickpoint_tl_a1,cell_area_um2,15237.6
+knickpoint_tl_a1,core_area_um2,52970.9
+knickpoint_tl_a1,die_area_um2,53990.3
+knickpoint_tl_a1,hold_slack_ns,0.001791
+knickpoint_tl_a1,period_ns,0.7407
+knickpoint_tl_a1,power_mw,97.587
+knickpoint_tl_a1,setup_slack_ns,0.021003
+knickpoint_tl_a1,synth_cells,75782
+knickpoint_tl_a1,wire_length_um,1.19227e+06
 knickpoint_tl_eco,bench_banks_peak_at_mc,256
 knickpoint_tl_eco,bench_banks_peak_entries,288
 knickpoint_tl_eco,bench_cmd_latency_cycles,6
