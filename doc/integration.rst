@@ -694,10 +694,11 @@ the frozen layout and for the ECO layout.
   layout and 18.4 mV on the ECO layout. It is an estimate, not an analysis of
   the network: a chip-level drop analysis of the block should check the
   macros' pins with a tool that models the straps across the macro edges.
-* Hold inside the block is +1.9 ps at FF on release 1.3's frozen layout and
-  +2.0 ps on its ECO layout (runs so-19 and so-19e), a small margin: the
-  flow repairs hold to 5 ps after routing, and the sign-off's extraction read
-  flop-to-macro paths up to 2.9 ps worse than the flow's (runs/hold_repair.rst). The block has not been timed inside a chip,
+* Hold inside the block is +0.9 ps at FF on release 1.4's frozen layout and
+  +1.8 ps on its ECO layout and on A1 (runs release-1.4, signoff-9 and
+  rec-a1), a small margin: the flow repairs hold to 5 ps after routing, and
+  the sign-off's extraction reads flop-to-macro paths a few ps worse than the
+  flow's (runs/hold_repair.rst). The block has not been timed inside a chip,
   flat or through its models, so how much of it a chip's own parasitics and
   clock arrival leave is not measured.
 * The accuracy of the timing models against the layout is not measured, since

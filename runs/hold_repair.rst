@@ -563,7 +563,7 @@ about 7.5 ps pessimistic at these ports, not the two-corner one optimistic,
 and the "10 ps easier" of attempts a3 and a4 above was read with this bias;
 their databases were not rechecked. The hold stage stays at FF alone, as the
 sign-off times a corner. Route-20, the first layout with the change (and with
-the spares), has 3,252 hold cells of 257.2 um2 (``make hold-table``) against
+the spares), has 2,792 hold cells of 219.2 um2 (``make hold-table``, run ht-20) against
 route-19's 3,688 and 274.9 um2.
 
 The two port-clock levers of attempts a1 and a4 (asked latencies at the tree
