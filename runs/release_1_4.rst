@@ -126,3 +126,46 @@ The same run's drop files, read by the project's estimate at the macros' pins
 
    macro-drop: pass, worst 17.7 mV at the macros' pins, limit 21.0 mV
 
+Release run, ECO (eco-20)
+-------------------------
+
+``signoff run signoff/knickpoint_tl_eco.toml --release`` on signoff-9's build,
+from a checkout of ea3fd53, with four cores (run release-1.4, 20:10 to 21:10):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed
+   PASS  rebuilt      1 of 1 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  frozen       5 of 5 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  corners      17 of 17 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  power        4 of 4 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS knickpoint_tl_eco: 31 passed; not applicable: antenna, levels, faults

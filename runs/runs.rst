@@ -134,7 +134,8 @@ repair, DRC the router's markers left. Area is the design area including the
      - route_first.rst
    * - route-8
      - c6afc5a
-     - detailed route; partial sign-off (function, netlist, electrical, power, drop)
+     - detailed route; partial sign-off (function, netlist, electrical, power,
+       drop)
      - +22.8
      - 0.0
      - +2.9
@@ -719,3 +720,159 @@ repair, DRC the router's markers left. Area is the design area including the
      - 0
      - 32,858
      - release_1_3.rst
+   * - route-20 first trial
+     - abaaee2 (flow of 2dd7191)
+     - final, then eco-20: spare flops' clock pins left open by the insertion;
+       the sign-off's structure check failed 164 undriven clock pins (run so-
+       part-20, stopped); not kept
+     - +34.8
+     - 0.0
+     - +6.3
+     - not kept
+     - 0
+     - 33,024
+     - release_1_4.rst
+   * - port-ref-1
+     - route-19's final database and SPEF
+     - sessions with one and two corners, constraints read before and after the
+       wires: the port budgets' reference register taken on bare wires is the
+       whole difference (7.5 ps at ``pt_in[100]``)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - hold_repair.rst
+   * - route-20
+     - abaaee2 (flow of f82bb9f)
+     - final; spares on the clock; sign-off slack +41.8 ps setup at SS, +0.9 ps
+       hold at FF, structure passes (so-slack-20b); recorded (rec-20); hold
+       cells 2,792, 219.2 um2 (ht-20); layout reports and self-tests pass
+       (lr-20)
+     - +36.9
+     - 0.0
+     - +3.9
+     - 50
+     - 0
+     - 33,010
+     - release_1_4.rst
+   * - eco-20
+     - abaaee2 (flow of f82bb9f)
+     - ECO of route-20: 7 other changes, 0 banned; sign-off slack +21.0 / +1.8
+       ps (so-slack-20be), recorded (rec-20e); base digest committed (92d3820)
+     - +8.3
+     - 0.0
+     - +2.4
+     - not judged
+     - 0
+     - 33,024
+     - release_1_4.rst
+   * - ci-1.4
+     - abaaee2 (clean clone of 8422289)
+     - ``make ci`` with an empty environment, 22 min: every check passed, eco-20
+       rebuilt to the committed digest
+     - +36.9
+     - 0.0
+     - +3.9
+     - 50
+     - 0
+     - 33,010
+     - release_1_4.rst
+   * - a1-eco-20
+     - bbdd05f (eco/a1.patch on abaaee2)
+     - A1's metal-only ECO on eco-20: 16 spare gates and a tie, 42 nets on M2
+       and M3, 0 cells changed; frozen, equiv, rtl, slack, power and goals pass
+       (rec-a1); ``make equiv-a1`` proved; testbench 12 of 12, and fails on A0
+       as it must
+     - +8.3
+     - 0.0
+     - +2.4
+     - not judged
+     - 0
+     - 33,024
+     - a1_eco.rst
+   * - signoff-9
+     - abaaee2 (clean clone of ea3fd53)
+     - ``make signoff``, 16:57 to 19:09: route-20 rebuilt bit for bit, eco-20 to
+       the committed digest; ECO SIGNOFF PASS (31 passed); the frozen design's
+       sign-off killed by the out-of-memory killer (a stray dry run in the
+       development build); every project check passed but ``macro-drop``, which
+       reads that run's drop files
+     - +36.9
+     - 0.0
+     - +3.9
+     - 50
+     - 0
+     - 33,010
+     - release_1_4.rst
+   * - release-1.4 (frozen)
+     - abaaee2 (signoff-9's build, checkout of ea3fd53)
+     - ``signoff run --release`` on the frozen design, four cores, 19:09 to
+       20:10: SIGNOFF PASS (29 passed); ``ir`` 14.8 and 14.5 mV, port skew 22.1
+       ps, mutants 29/30 and 20/20
+     - +41.8
+     - 0.0
+     - +0.9
+     - 50
+     - 0
+     - 33,010
+     - release_1_4.rst
+   * - md-1.4
+     - abaaee2 (release-1.4's drop files)
+     - scripts/macro_drop.py on route-20 with the release run's ``ir`` folder:
+       17.7 mV at the macros' pins
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 33,010
+     - release_1_4.rst
+   * - signoff-10
+     - abaaee2 and eco/a1.patch (clean clone of 8627a28)
+     - ``make signoff`` with four cores for each sign-off, from 17:56: route-20
+       rebuilt bit for bit, frozen SIGNOFF PASS (29 passed); stopped when it
+       reached the ECO's build (19:31)
+     - +41.8
+     - 0.0
+     - +0.9
+     - 50
+     - 0
+     - 33,010
+     - release_1_5.rst
+   * - signoff-10b
+     - as signoff-10, in its clone
+     - the ECO's and A1's build steps and project checks, target by target: all
+       passed; eco-20 equal to the digest and to signoff-9's, A1 equal to the
+       development build's
+     - +21.0 (A1)
+     - 0.0
+     - +1.8 (A1)
+     - not judged
+     - 0
+     - 33,024
+     - release_1_5.rst
+   * - release-1.4 (ECO)
+     - abaaee2 (signoff-9's build, checkout of ea3fd53)
+     - ``signoff run --release`` on the ECO, four cores, from 20:10 to 21:10:
+       SIGNOFF PASS (31 passed, the digest's rebuilt view among them)
+     - +21.0
+     - 0.0
+     - +1.8
+     - not judged
+     - 0
+     - 33,024
+     - release_1_4.rst
+   * - release-a1
+     - abaaee2 and eco/a1.patch (signoff-10's build, clone of 8627a28)
+     - ``signoff run --release`` on A1, four cores, from 19:37: SIGNOFF FAIL on
+       ``record`` alone (four exception figures missing from runs/signoff.csv,
+       since rec-a1 left that check out); 29 passed
+     - +21.0
+     - 0.0
+     - +1.8
+     - not judged
+     - 0
+     - 33,024
+     - release_1_5.rst
