@@ -89,8 +89,9 @@ Release run, A1
 (A1 from signoff-10b), four cores (run release-a1, 19:37 to 20:45). Every check
 that judges the design passed. The ``record`` check failed: rec-a1 had
 recorded A1's figures with ``--only`` and left out the exceptions check, so
-its four figures were missing from runs/signoff.csv. They are recorded by an
-exceptions run of their own (run rec-a1x); the release run was not repeated.
+its four figures were missing from runs/signoff.csv. A run of the exceptions
+check alone to record them (run rec-a1x) had not ended when this record was
+written, and the release run was not repeated.
 
 .. code-block:: text
 

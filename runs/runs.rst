@@ -876,3 +876,15 @@ repair, DRC the router's markers left. Area is the design area including the
      - 0
      - 33,024
      - release_1_5.rst
+   * - a1-mut
+     - abaaee2 and eco/a1.patch (a scratch checkout)
+     - the sign-off's lock, design and bench, then mutants and coverage, on A1's
+       patched copy: mutants 29 of 30 and 20 of 20 (mutant 17 survives, as
+       listed), lines 99.7%, branches 98.5%
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - a1_eco.rst
