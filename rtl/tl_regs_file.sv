@@ -32,7 +32,7 @@ module tl_regs_file (
 );
 
   localparam logic [23:0] BLOCK_ID = 24'h4B50_01;
-  localparam logic [7:0] STEPPING = 8'h00;
+  localparam logic [7:0] STEPPING = 8'h10;
 
   localparam logic [7:0] ADDR_ID             = 8'h00;
   localparam logic [7:0] ADDR_RX_TEMPLATE_EN = 8'h01;

@@ -55,12 +55,16 @@ module tl_replay (
   assign ack_accept = tx_ack_valid && !tx_ack_nak && ack_in_window;
   assign nak_accept = tx_ack_valid && tx_ack_nak && ack_in_window;
 
-  // time-out
+  // time-out, off while REPLAY_TIMEOUT is 0
   logic [15:0] timer;
   logic [15:0] timer_limit;
+  logic        timeout_enable;
   logic        timeout;
 
-  assign timeout = (unacked != 8'd0) && !(tx_ack_valid && ack_in_window) && timer == timer_limit;
+  // The count runs on while the time-out is off, so the first time-out after a nonzero value is
+  // written can come up to 65,536 cycles later than that value.
+  assign timeout_enable = cfg_replay_timeout != 16'd0;
+  assign timeout = timeout_enable && (unacked != 8'd0) && !(tx_ack_valid && ack_in_window) && timer == timer_limit;
 
   // replay start and repeat count
   logic       start;
@@ -122,7 +126,6 @@ module tl_replay (
       else if (nak_accept)
         oldest <= tx_ack_seq;
 
-      // 0 acts as 65536
       timer_limit <= cfg_replay_timeout - 16'd1;
       if (unacked == 8'd0 || (tx_ack_valid && ack_in_window) || start)
         timer <= '0;
