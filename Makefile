@@ -22,8 +22,6 @@ include flow/views.mk
 include eco/kit.mk
 include eco/eco.mk
 include eco/digest.mk
-include eco/a1.mk
-include eco/a1_layout.mk
 
 .PHONY: help ci signoff-bench signoff-mutants signoff-coverage early slack-gate slack-gate-selftest \
         route-gate route-gate-selftest macro-views macro-views-selftest equiv-placed equiv-final signoff signoff-run power-sources power-sources-check \
@@ -97,8 +95,8 @@ route-gate-selftest:
 	! python3 scripts/count_gate.py tests/cases/route_unparsed.rpt router_violations tests/cases/pending_empty
 
 ci: signoff-bench signoff-mutants signoff-coverage place check-floorplan slack-gate early route route-gate \
-    equiv-final equiv-selftest macro-views-selftest kit-update-selftest eco eco-checks eco-route-gate \
-    pin-order-selftest standalone-sdc-selftest macro-drop-selftest hold-table-selftest a0-digest-check a0-digest-selftest
+    equiv-final equiv-selftest macro-views-selftest kit-update-selftest eco eco-checks eco-route-gate equiv-eco \
+    pin-order-selftest standalone-sdc-selftest macro-drop-selftest hold-table-selftest base-digest-check base-digest-selftest
 	@echo "ci: every check passed"
 
 # the last netlists of the flow are proved against the RTL
@@ -134,29 +132,28 @@ macro-drop-selftest:
 	  if python3 scripts/macro_drop.py $$d/design.def $$d/ir $$d/limits.toml 3.2 $$d/case.lef; then \
 	    echo "macro-drop-selftest: $$case passed but must fail"; exit 1; fi; done
 
-# every result from a clean build, then the project's checks and the whole sign-off, first of the
-# frozen design, then of the ECO (stepping A0) and then of stepping A1. a build step that fails
-# stops its part, since later steps need its files; every check runs whatever the others gave,
-# and the target fails at the end unless each passed and the three sign-offs say SIGNOFF PASS
-SIGNOFF_BUILD_STEPS := synth place route gds layout-picture layout-picture-small macro-views kit-update
+# every result from a clean build, then the project's checks, then the whole sign-offs of the
+# frozen design and of the ECO side by side. a build step that fails stops the build, since later
+# steps need its files; every check runs whatever the others gave, and the target fails at the
+# end unless each passed and both sign-offs say SIGNOFF PASS
+SIGNOFF_BUILD_STEPS := synth place route gds layout-picture layout-picture-small macro-views kit-update \
+                       eco views base-digest
 SIGNOFF_CHECKS := check-floorplan slack-gate early route-gate equiv-final scan-shift scan-shift-selftest \
                   four-state four-state-selftest layout-reports layout-reports-selftest macro-views-selftest \
-                  power-sources-check bench-gates hold-table hold-table-selftest
-ECO_BUILD_STEPS := kit-update eco views a0-digest
-ECO_CHECKS := kit-update-selftest eco-checks eco-checks-selftest eco-route-gate eco-layout-reports \
-              equiv-eco pin-order-check pin-order-selftest standalone-sdc-selftest eco-hold-table \
-              a0-digest-check a0-digest-selftest
+                  power-sources-check bench-gates hold-table hold-table-selftest \
+                  kit-update-selftest eco-checks eco-checks-selftest eco-route-gate eco-layout-reports \
+                  equiv-eco pin-order-check pin-order-selftest standalone-sdc-selftest eco-hold-table \
+                  base-digest-check base-digest-selftest
 ECO_CONFIG := signoff/knickpoint_tl_eco.toml
-# stepping A1: the patched copy, its reference netlist and the metal-only change on the ECO database
-A1_BUILD_STEPS := a1-src a1-synth a1-eco a1-views
-A1_CHECKS := a1-bench a1-bench-on-a0 a1-selftest equiv-a1 a1-route-gate
-A1_CONFIG := signoff/knickpoint_tl_a1.toml
-# cores for each whole sign-off; empty gives it every core
-SIGNOFF_JOBS ?=
+# cores for each of the two sign-offs, which run at once: at three each they fit the machine's
+# memory together
+SIGNOFF_JOBS ?= 3
+# a nonempty value renews runs/signoff.csv with the figures of both sign-offs
+SIGNOFF_RECORD ?=
 
 signoff:
 	rm -rf $(BUILD)/syn $(BUILD)/pnr $(BUILD)/equiv $(BUILD)/netsim $(BUILD)/macros $(BUILD)/kit \
-	  $(BUILD)/eco $(BUILD)/views $(BUILD)/a1
+	  $(BUILD)/eco $(BUILD)/views
 	$(MAKE) --no-print-directory signoff-run
 
 signoff-run:
@@ -165,28 +162,21 @@ signoff-run:
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: the build stopped at make $$step"; return 1; }; done; }; \
 	run_checks() { for check in "$$@"; do echo "== make $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; }; \
-	run_signoff() { echo "== signoff run $$1"; \
-	  signoff run $$1 $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out $(SIGNOFF_OUT)/$$2 | tee $(BUILD)/signoff_$$2.log || true; \
-	  tail -1 $(BUILD)/signoff_$$2.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff:$$2"; }; \
+	start_signoff() { echo "== signoff run $$1"; \
+	  signoff run $$1 -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) --out $(SIGNOFF_OUT)/$$2 \
+	    > $(BUILD)/signoff_$$2.log 2>&1 || true; }; \
+	judge_signoff() { tail -1 $(BUILD)/signoff_$$1.log; \
+	  tail -1 $(BUILD)/signoff_$$1.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff:$$1"; }; \
 	run_steps $(SIGNOFF_BUILD_STEPS) || exit 1; \
 	run_checks $(SIGNOFF_CHECKS); \
-	run_signoff $(CONFIG) knickpoint_tl; \
-	run_checks macro-drop macro-drop-selftest; \
-	if run_steps $(ECO_BUILD_STEPS); then \
-	  run_checks $(ECO_CHECKS); \
-	  run_signoff $(ECO_CONFIG) knickpoint_tl_eco; \
-	  run_checks macro-drop-eco; \
-	  if run_steps $(A1_BUILD_STEPS); then \
-	    run_checks $(A1_CHECKS); \
-	    run_signoff $(A1_CONFIG) knickpoint_tl_a1; \
-	  else \
-	    failed="$$failed a1-build"; \
-	  fi; \
-	else \
-	  failed="$$failed eco-build a1-build"; \
-	fi; \
+	start_signoff $(CONFIG) knickpoint_tl & frozen_run=$$!; \
+	start_signoff $(ECO_CONFIG) knickpoint_tl_eco & eco_run=$$!; \
+	wait $$frozen_run $$eco_run; \
+	judge_signoff knickpoint_tl; \
+	judge_signoff knickpoint_tl_eco; \
+	run_checks macro-drop macro-drop-eco macro-drop-selftest; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
-	echo "signoff: every check passed and the three sign-offs say SIGNOFF PASS"
+	echo "signoff: every check passed and both sign-offs say SIGNOFF PASS"
 
 # the ECO's routed timing at both corners, router markers, opens and antennas
 eco-route-gate: $(ECO_DEF)

@@ -6,11 +6,11 @@ read_frozen $results_dir/frozen_cells.txt
 write_db $results_dir/final.odb
 write_def $results_dir/final.def
 write_verilog $results_dir/final.v
-write_sdc $results_dir/final.sdc
 
-extract_parasitics -ext_model_file $kit_extraction_rules
-write_spef $results_dir/final.spef
-read_spef $results_dir/final.spef
+# The port budgets take their reference register when the constraints are read, so they are
+# read again on the extracted wires before the SDC is written.
+time_extracted $results_dir/final.spef
+write_sdc $results_dir/final.sdc
 
 set report $reports_dir/final_timing.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $report

@@ -222,8 +222,3 @@ proc repair_hold {args} {
     error $message
   }
 }
-
-# experiments
-if {[info exists ::env(FLOW_OVERRIDES)]} {
-  source $::env(FLOW_OVERRIDES)
-}

@@ -284,7 +284,7 @@ def main():
     for name in sorted(records):
         placement.update((" ".join((name,) + records[name]) + "\n").encode())
 
-    lines = ["# written by scripts/base_digest.py (make a0-digest) from a layout's DEF and merged GDS",
+    lines = ["# written by scripts/base_digest.py (make base-digest) from a layout's DEF and merged GDS",
              "design %s" % design, "def units %s" % units, "components %d" % len(records)]
     lines += ["master %s %d" % (master, masters[master]) for master in sorted(masters)]
     lines.append("placement sha256 %s" % placement.hexdigest())

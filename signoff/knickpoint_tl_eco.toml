@@ -34,11 +34,11 @@ role = "fast"
 lib = ["build/kit/lib/asap7sc7p5t_AO_*_FF_nldm_*.lib", "build/kit/lib/asap7sc7p5t_INVBUF_*_FF_nldm_*.lib", "build/kit/lib/asap7sc7p5t_OA_*_FF_nldm_*.lib", "build/kit/lib/asap7sc7p5t_SIMPLE_*_FF_nldm_*.lib", "build/kit/lib/asap7sc7p5t_SEQ_*_FF_nldm_*.lib"]
 rcx = "build/kit/rcx_patterns.rules"
 
-# A0's base, as release 1.4 taped it out: cells, places and base-layer geometry of this layout
-# (make a0-digest), which stepping A1 changes in metal only
+# B0's base as taped out: cells, places and base-layer geometry of this layout (make
+# base-digest), which a later metal-only stepping must leave as they are
 [[rebuilt]]
-committed = "eco/a0_base.digest"
-built = "build/eco/a0_base.digest"
+committed = "eco/b0_base.digest"
+built = "build/eco/b0_base.digest"
 
 # placement is left out because legalising the replacements shifted 790 unchanged neighbours by
 # one site, and logic because the three-group AOI cells are rebuilt from two cells each, which
