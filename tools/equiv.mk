@@ -12,7 +12,7 @@ EQUIV_SCAN_OUTPUTS ?= scan_out
 EQUIV_SCAN_CONSTANTS ?= scan_en test_mode
 EQUIV_BUDGET_S ?= 600
 EQUIV_RUN ?= $(basename $(notdir $(EQUIV_NETLIST)))
-# folder whose rtl/ the reference is built from, when it is not the project's (stepping A1's copy)
+# folder whose rtl/ the reference is built from, when it is not the project's
 EQUIV_SOURCES ?=
 EQUIV_DIR = $(BUILD)/equiv/$(EQUIV_RUN)
 
