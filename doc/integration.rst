@@ -272,10 +272,12 @@ chip can release a reset at any time relative to either clock.
 Both clocks must run during a reset for these lengths to hold. The link layer
 and the memory controller must be reset with ``rst_n``, because the block
 drops every transfer in flight and expects no read data afterwards for a
-command issued before the reset. While ``rst_n`` is low every ready and valid
-output is low and ``reg_ack`` falls. A register port reset alone leaves the
-core running and abandons a register access in flight. The pass-through flops
-have no reset, so ``pt_out`` keeps its two-cycle delay through a core reset.
+command issued before the reset. Every ready and valid output is low from the
+edge at which a core reset takes effect until the block leaves reset, as the
+interface specification gives it, and ``reg_ack`` falls. A register port reset
+alone leaves the core running and abandons a register access in flight. The
+pass-through flops have no reset, so ``pt_out`` keeps its two-cycle delay
+through a core reset.
 
 Test mode and scan
 ------------------

@@ -8,9 +8,6 @@ packs read data, responses and credit returns into flits for the host. This
 document specifies what is seen at the ports and registers. It is complete
 enough to write a testbench from. The internal structure is in the design plan.
 
-Two steppings are specified, A0 and A1. They differ only in the ``ID``
-register's stepping field and in the meaning of a ``REPLAY_TIMEOUT`` of 0.
-
 All cycle counts are in ``clk`` cycles unless a ``reg_clk`` cycle is named. A
 transfer on a valid/ready interface takes place in a cycle in which both valid
 and ready are high at the rising edge of ``clk`` that ends the cycle. Cycle 0
@@ -130,9 +127,11 @@ reaches a few flops and never a wide pipeline enable.
      - scan chains, chain 15 on ``reg_clk``
 
 A data output (``lrx`` aside, every output other than a valid or ready) holds
-its last value while its valid is low. ``ltx_ack_seq`` and ``ltx_ack_nak``
-hold while ``ltx_ack_valid`` is low. ``reg_rdata`` holds while ``reg_ack`` is
-low. The parameter ``HEADER_LANES`` (2 to 4, 4 as built) sets the number of
+its last value while its valid is low. Once ``ltx_valid``, ``mc_cmd_valid`` or
+``mc_wr_valid`` is high, it stays high with its data unchanged until the
+transfer or a core reset. ``ltx_ack_seq`` and ``ltx_ack_nak`` hold while
+``ltx_ack_valid`` is low. ``reg_rdata`` holds while ``reg_ack`` is low. The
+parameter ``HEADER_LANES`` (2 to 4, 4 as built) sets the number of
 command headers taken from one flit in one cycle.
 
 Flit format
@@ -405,11 +404,18 @@ A flit is started when some template with a non-empty slot fits, or when
 command or write-line credits wait to be returned. Stream slots are never left
 empty inside a template, so a flit ends early rather than carry a gap.
 
-The block queues at most 16 responses. While 13 or more of them wait, it
-chooses no template whose stream slots carry the last chunk of a read's last
-line, and write completions wait, so read data and write responses stop until
-the host returns response credits. A host that withholds response credits
-therefore stops the transmit stream, and never deadlocks it.
+The first seven words of the stream are ready for the choice from cycle 3 after
+their line's transfer on ``mc_rd``. A read's R is ready for the choice two
+cycles after the flit carrying the read's last D is chosen. A write's R is
+ready no earlier than cycle 8 after its last line's acceptance on ``mc_wr``.
+Completed writes are taken into the response queue one per cycle, after the
+read lines of the same command-table bank.
+
+The block queues at most 16 responses. While 13 or more responses are in the
+response queue, it chooses no template whose stream slots carry the last chunk
+of a read's last line, and write completions wait, so read data and write
+responses stop until the host returns response credits. A host that withholds
+response credits therefore stops the transmit stream, and never deadlocks it.
 
 Each data header uses one read-line credit and each R slot one response credit.
 The block starts with no credits of either kind and adds what each accepted
@@ -470,14 +476,19 @@ and no new flit is started while the window is full.
 - A nak of ``N`` releases every flit before ``N`` and replays flits ``N`` to the
   newest again, unchanged and in order, with their own sequence numbers. Flits
   already in the output stage are sent first. No new flit is started until the
-  replay ends. A nak during a replay restarts the replay at its number. A nak
-  of a number outside the window is ignored.
+  replay ends. A replay sends every flit from its number to the newest, also
+  those that an acknowledgement releases during it. A nak during a replay
+  restarts the replay at its number. A nak of a number outside the window is
+  ignored.
 - When flits are unacknowledged and no acknowledgement or nak of a number in
   the window has arrived for ``REPLAY_TIMEOUT`` cycles, the block replays from
-  the oldest unacknowledged flit, as for a nak of that number. An ignored
-  acknowledgement or nak does not restart this count. A value of 0 acts as
-  65536 at stepping A0 and turns the time-out replay off at A1 (see `Time-out
-  off`_).
+  the oldest unacknowledged flit, as for a nak of that number. The count of
+  these cycles is zero while no flit is unacknowledged, and a flit counts as
+  unacknowledged from the cycle in which it enters the output stage. An ignored
+  acknowledgement or nak does not restart the count. The count restarts at
+  each time-out, so while nothing is acknowledged a time-out comes every
+  ``REPLAY_TIMEOUT`` cycles and restarts a replay under way. A value of 0 turns
+  the time-out replay off (see `Time-out off`_).
 - Each nak or time-out of the same number as the one before adds to a count,
   which any acknowledgement that releases a flit clears. When the count passes
   ``REPLAY_LIMIT`` the block sets ``STATUS.link_error``. Replay goes on.
@@ -493,10 +504,10 @@ time-out of its own, because the block sends only one nak for a gap.
 Time-out off
 ~~~~~~~~~~~~
 
-At stepping A1 a ``REPLAY_TIMEOUT`` of 0 turns the time-out replay off, for
-link bring-up with a host that holds acknowledgements back for longer than
-65,536 cycles. Values 1 to 65535 keep their meaning. Naks, the window and
-``REPLAY_LIMIT`` work as with the time-out on.
+A ``REPLAY_TIMEOUT`` of 0 turns the time-out replay off, for link bring-up with
+a host that holds acknowledgements back for longer than 65,536 cycles. Values 1
+to 65535 keep their meaning. Naks, the window and ``REPLAY_LIMIT`` work as with
+the time-out on.
 
 Without the time-out the block replays only on a nak, and the host sends a nak
 only when a later flit shows it a gap. A flit lost on ``ltx`` at the end of a
@@ -544,7 +555,8 @@ Credits due are collected and sent in the next flit that the block starts.
 while the block is in reset, and for the extra cycles of a flit whose headers
 cannot all be taken in one cycle (more headers than ``HEADER_LANES``, or more
 headers than command-table banks with a free entry). Such a flit takes at most
-as many cycles as it has headers.
+as many cycles as it has headers. A flit that is dropped may take the same
+extra cycles.
 
 Memory controller side
 ----------------------
@@ -574,11 +586,11 @@ host tag:
 Commands leave in the order of their C slots. A memory tag is in use from its
 command until the memory controller has returned the read's last line, or has
 accepted the write's last line, and is never given to two outstanding commands
-in that time. The entries in use at once are therefore bounded by the buffers:
-reads hold at most 128 reserved read-buffer lines, writes at most ``WR_CREDITS``
-lines, and at most 32 commands wait in the queue, about 290 entries in all.
-Which free entry a command takes is free, except that headers of one flit go to
-different banks in a round robin over the banks with a free entry.
+in that time. A write keeps its entry until its R is taken into the response
+queue, so while the host withholds response credits completed writes can hold
+every entry. Which free entry a command takes is free, except that headers of
+one flit go to different banks in a round robin over the banks with a free
+entry.
 
 Write channel
 ~~~~~~~~~~~~~
@@ -625,8 +637,10 @@ Data protection
 ---------------
 
 Command-table entries are protected by SEC-DED (64,57) and data-buffer chunks by
-SEC-DED (72,64). A single-bit error is corrected and counted. A double-bit
-error is counted as uncorrectable and handled as follows:
+SEC-DED (72,64). A single-bit error is corrected and counted. A single-bit
+error in a command-table entry is counted at each read of the entry, once for
+a write and once for each line of a read. A double-bit error is counted as
+uncorrectable and handled as follows:
 
 - read-buffer chunk: the line leaves with ``H.error`` set, and the read's R has
   ``error`` set.
@@ -657,7 +671,8 @@ Registers
 ~~~~~~~~~
 
 ``reg_addr`` is a word address. Unlisted addresses read as zero and ignore
-writes. Counters saturate, and a write of any value to a counter clears it.
+writes. A counter adds every event of a cycle in that cycle and saturates, and
+a write of any value to a counter clears it.
 
 .. list-table::
    :header-rows: 1
@@ -672,7 +687,7 @@ writes. Counters saturate, and a write of any value to a counter clears it.
      - ``ID``
      - 31:0
      - RO
-     - 0x4B50_0100 at A0, 0x4B50_0101 at A1
+     - 0x4B50_0110
      - block identifier and stepping
    * - 0x01
      - ``RX_TEMPLATE_EN``
@@ -686,7 +701,7 @@ writes. Counters saturate, and a write of any value to a counter clears it.
      - 15:0
      - RW
      - 0xFFFF
-     - transmit templates the block may choose
+     - transmit templates the block may choose; bits 0, 1 and 15 read as one
    * - 0x03
      - ``CMD_CREDITS``
      - 5:0
@@ -716,8 +731,8 @@ writes. Counters saturate, and a write of any value to a counter clears it.
      - 15:0
      - RW
      - 512
-     - cycles without acknowledgement before a replay; 0 acts as 65536 at A0
-       and turns the time-out replay off at A1
+     - cycles without acknowledgement before a replay; 0 turns the time-out
+       replay off
    * - 0x08
      - ``ECC_INJECT``
      - 5:0
@@ -780,7 +795,7 @@ The ``ID`` register holds three fields.
      - 0x01
    * - 7:0
      - ``stepping``
-     - 0x00 at A0, 0x01 at A1
+     - 0x10, stepping B0 (0x00 and 0x01 were A0 and A1)
 
 When a register write and an internal update meet in one cycle, a write to
 ``ECC_INJECT`` wins over the clearing of an applied bit, a link error wins over
@@ -789,9 +804,12 @@ counter before that cycle's events are added.
 
 A single-bit injection flips bit 0 of the word written, and a double-bit
 injection bits 0 and 1, where bit 0 is the lowest data bit of the memory word
-(the first chunk of a line, or bit 0 of a table entry). A register write takes
-effect in the cycle in which it is performed. A write to ``CMD_CREDITS``, ``WR_CREDITS`` or
-``REPLAY_WINDOW`` does not recall credits or flits already granted or sent.
+(the first chunk of a line, or bit 0 of a table entry). When several headers
+are written in one cycle, a table injection goes to the one in the
+lowest-numbered bank (memory tag bits 8:7). A register write takes effect in
+the cycle in which it is performed. A write to ``CMD_CREDITS``,
+``WR_CREDITS`` or ``REPLAY_WINDOW`` does not recall credits or flits already
+granted or sent.
 
 Resets
 ------
@@ -836,9 +854,9 @@ A core reset (``rst_n`` alone):
 
 A register port reset (``reg_rst_n`` alone) leaves the core running. ``reg_ack``
 is low from the first ``reg_clk`` edge after ``reg_rst_n`` falls until
-``reg_rst_n`` has been high for 3 ``reg_clk`` cycles. A
-handshake in flight is abandoned: a write is either performed whole or not at
-all. The requester starts again with ``reg_req`` low.
+``reg_rst_n`` has been high for 3 ``reg_clk`` cycles. The registers keep their
+values. A handshake in flight is abandoned: a write is either performed whole
+or not at all. The requester starts again with ``reg_req`` low.
 
 After either reset ends, the first transfer offered on each port is accepted in
 the first cycle in which its ready is high.
@@ -855,9 +873,9 @@ netlist. In functional operation ``scan_en`` and ``test_mode`` are low and
 ``scan_out`` is undefined.
 
 With ``test_mode`` high and ``scan_en`` low (capture), the block works as in
-functional operation, except that each reset bypasses its synchronizer: it acts
-on its domain's flops directly while low, and the block leaves reset at the
-first edge of the domain's clock after the reset rises, not two edges later.
-The ready and valid outputs are low while a reset is low. The last phase of the
-testbench run ``reset_both`` checks this with register accesses and traffic
-before and after a reset of each domain.
+functional operation, except that each reset bypasses its synchronizer, so the
+block enters reset at the first edge of the domain's clock at which the reset
+is low, and leaves it at the first edge after the reset rises. The ready and
+valid outputs are low from that first edge until the block leaves reset. The
+last phase of the testbench run ``reset_both`` checks this with register
+accesses and traffic before and after a reset of each domain.

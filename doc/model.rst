@@ -9,8 +9,7 @@ the transmit side of ``tl_pack`` and ``tl_replay`` cycle by cycle, from the
 registered choice flags to the ``ltx`` port and the replay buffer. ``make
 model`` generates each verifier with rumur, compiles it and runs it (see
 `Running the models`_). The replay model is also run with the block's time-out
-off, as a ``REPLAY_TIMEOUT`` of 0 sets it at stepping A1 (see `Time-out off at
-stepping A1`_).
+off, as a ``REPLAY_TIMEOUT`` of 0 sets it (see `Time-out off`_).
 
 Replay protocol model
 ---------------------
@@ -207,15 +206,15 @@ every line produces an R through the pipeline.
        naks and acknowledgements delivered, credits returned); a state that
        is not drained and cannot change is reported by rumur as a deadlock
 
-Time-out off at stepping A1
----------------------------
+Time-out off
+------------
 
-At stepping A1 a ``REPLAY_TIMEOUT`` of 0 turns the block's time-out replay off.
+A ``REPLAY_TIMEOUT`` of 0 turns the block's time-out replay off.
 In the replay model the setting is the state variable ``timeout_on``, which the
 rule "block times out" requires. Two constants set it at reset and decide
 whether software may write a nonzero value later. ``make model`` makes the two
-A1 copies of ``model/replay.m`` by changing these constants with sed, so every
-run checks the same rules, sizes, invariants and liveness property.
+time-out-off copies of ``model/replay.m`` by changing these constants with sed,
+so every run checks the same rules, sizes, invariants and liveness property.
 
 .. list-table:: Runs of the replay protocol model
    :header-rows: 1
@@ -228,7 +227,7 @@ run checks the same rules, sizes, invariants and liveness property.
    * - ``model-replay``
      - false
      - false
-     - time-out on (A0, or A1 with a nonzero value)
+     - time-out on (a nonzero value)
      - no error
    * - ``model-replay-off``
      - true
@@ -241,8 +240,8 @@ run checks the same rules, sizes, invariants and liveness property.
      - time-out off from reset until software writes a nonzero value
      - no error
 
-``timeout_on`` never changes in ``model-replay``, which has the same states as
-before the setting was added. The host keeps its own time-out in every run,
+``timeout_on`` never changes in ``model-replay``, so its states are those of the
+model without the setting. The host keeps its own time-out in every run,
 because the register belongs to the block.
 
 With the time-out off, the last flit that the block sends can be lost with
@@ -268,31 +267,33 @@ Decisions
 ---------
 
 Each of these rules was needed to write a model, and the specification or the
-plan must state it.
+plan states it. Where a model differs from the block's rule, `Left out`_ says
+so.
 
 .. list-table::
    :header-rows: 1
 
    * - rule
      - reason
-   * - Further flits of a gap are dropped without any acknowledgement.
-       ``ltx_ack_valid`` is high for each flit taken, each nak and each
-       duplicate.
-     - The Receive direction section says both that every accepted flit is
-       acknowledged and that further flits of a gap get no nak.
-   * - An acknowledgement during a replay releases flits as usual, and the
-       replay skips the flits it releases. A replay all of whose flits are
-       released ends.
-     - The specification does not say whether a replay sends released flits.
+   * - Further flits of a gap are dropped and acknowledged as ``E - 1``
+       without another nak.
+     - Every accepted flit is acknowledged, and one nak starts the replay of
+       the gap.
+   * - A replay sends every flit from its number to the newest, also those
+       that an acknowledgement releases during it.
+     - The host drops the released flits as duplicates. After a time-out with
+       acknowledgements delayed, up to 63 of them are sent again.
    * - A read's R is placed in a flit later than the one carrying the read's
-       last D. It becomes ready for the choice when that flit is chosen.
+       last D. It becomes ready for the choice two cycles after that flit is
+       chosen.
      - R slots come ahead of stream slots, so "a later slot" in the same flit
        is not possible, and an R made ready when the last line reaches the
        read buffer passes its data (counterexample 2).
    * - A flit that takes the last D of a read is chosen only while the
-       response queue can take two more entries.
-     - The read's R enters the queue at the choice edge, beside a write R
-       from the table.
+       response queue can take four more entries.
+     - The read's R enters the queue two cycles after the choice, so the queue
+       keeps room for the read R's of two flits already chosen and for two
+       write R's from the table.
    * - The output stage is the ``ltx`` port register and two skid entries.
        "The skid can take two more flits" means both skid entries are free.
      - The flit in the choice register and the one being chosen must both fit
@@ -322,9 +323,9 @@ plan must state it.
        and without template 0 due credits are never sent. This was found
        while writing the choice function. The models run with every template
        enabled and do not check it.
-   * - At stepping A1 a ``REPLAY_TIMEOUT`` of 0 turns off the block's time-out
-       replay alone. Naks, the window, the replay limit and the host's own
-       time-out are unchanged.
+   * - A ``REPLAY_TIMEOUT`` of 0 turns off the block's time-out replay alone.
+       Naks, the window, the replay limit and the host's own time-out are
+       unchanged.
      - The model has to know which rules the setting removes.
    * - With the time-out off, the count of cycles without acknowledgement runs
        on. After a nonzero value is written, the replay starts when the count
@@ -373,7 +374,7 @@ Every run was made by ``make model`` with ``MODEL_THREADS=4``.
      - ``No error found``
 
 The whole ``make model`` took 10 min 15 s. ``model-replay`` has the states
-and rules fired that it had before the time-out setting was added.
+and rules fired of the model without the time-out setting.
 ``model-replay-write`` is the longest run. On four threads it took 248 s of
 its 300 s (243 s and 270 s in two earlier runs), so a heavily loaded machine
 can take it past the limit.
@@ -402,8 +403,8 @@ shows that the deadlock check sees a stuck replay.
 line reaches the read buffer). After the host's read, the block took the
 command, issued it, received the line and started one flit with both the R
 and the line. The host takes R slots before stream slots and reported "response
-ahead of its data". The rule that the R becomes ready when the flit with the
-last D is chosen fixed it.
+ahead of its data". Holding the R until the flit with the last D is chosen
+fixed it.
 
 **3. Stale nak after a wrap** (``txpipe.m``, first version of the host model,
 which could deliver a nak after later acknowledgements). The host had nak'd
@@ -495,9 +496,9 @@ Left out
 - The replay count and ``REPLAY_LIMIT``, ``STATUS.link_error``, and every
   register write during traffic other than the nonzero ``REPLAY_TIMEOUT``
   write of ``model-replay-write``.
-- In the A1 runs, a write of 0 that turns the time-out off again, writes with
-  the time-out on, and how long after the write the replay comes, since the
-  model counts no cycles.
+- In the time-out-off runs, a write of 0 that turns the time-out off again,
+  writes with the time-out on, and how long after the write the replay comes,
+  since the model counts no cycles.
 - Every state of ``model-replay-off`` past its first error. It stops after
   218 states, and ``model-replay-write`` searches all the states reachable
   with the time-out off.
@@ -514,6 +515,13 @@ Left out
 - Restricted ``TX_TEMPLATE_EN`` sets, and throughput. The rate argument for
   the skid size is the derivation above, not a model result.
 - Data values, ECC, the receive path and resets.
+- The acknowledgement of ``E - 1`` for further flits of a gap. The protocol
+  model's receiver sends nothing for them.
+- Replayed flits that an acknowledgement releases during the replay. Both
+  models skip them, where the block sends them again.
+- The two cycles between the choice of a flit with a read's last D and the R
+  becoming ready. The transmit model makes the R ready at the choice edge and
+  keeps room for two responses, where the block keeps room for four.
 - Livelocks in the transmit model: its deadlock check finds states that cannot
   change, not cycles of states that make no progress. The protocol model's
   liveness check covers both.
@@ -527,10 +535,10 @@ five-minute ``timeout``. ``model-replay``, ``model-txpipe`` and
 ``model-replay-write`` fail unless the log says ``No error found``, and
 ``model-replay-off`` fails unless it shows the deadlock of counterexample 4.
 ``MODEL_THREADS`` (12) sets the verifier's threads when the C is generated,
-except for ``model-replay-off``, which runs on one. The models, the A1 copies
-and the logs are kept in ``build/model/``. Empty queue entries, released window
-entries and idle pipeline registers are undefined in both models, so that
-they do not multiply the states.
+except for ``model-replay-off``, which runs on one. The models, the
+time-out-off copies and the logs are kept in ``build/model/``. Empty queue
+entries, released window entries and idle pipeline registers are undefined in
+both models, so that they do not multiply the states.
 
 Bench tests
 -----------
@@ -563,7 +571,7 @@ Each counterexample and decision is carried by a testbench run.
    * - ``+test=credits``
      - ``TX_TEMPLATE_EN`` written to zero; bits 0, 1 and 15 read back as one,
        and a one-line read and its R still complete
-   * - ``+test=replay`` at stepping A1
+   * - ``+test=replay``
      - ``REPLAY_TIMEOUT`` at 0 and a burst whose last flit is dropped on
        ``ltx`` after the earlier flits are acknowledged, with no later flit.
        No replay may start for more than 65,536 cycles, and ``TX_REPLAYS``
