@@ -556,46 +556,46 @@ The ECO's report ``build/eco/reports/eco_changes.rpt`` counts the swapped,
 replacement, resized, added and removed cells against the frozen database in
 the same way as the checks.
 
-Steppings A0 and A1
--------------------
+Steppings
+---------
 
-The block is taped out as stepping A0, the kit-updated database of release
-1.4, with 82 groups of spare cells in its base layers (doc/plan.rst). Stepping
-A1 (release 1.5) is made from A0 in metal alone.
+The block is stepping B0, a new layout of every layer, and ``ID`` reads
+0x4B50_0110. It replaces steppings A0 (0x4B50_0100) and A1 (0x4B50_0101, a
+metal-only change of A0). B0 keeps A1's function and corrects three faults
+that A0 and A1 show at their ports.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - A0
-     - A1
-   * - ``ID``
-     - 0x4B50_0100
-     - 0x4B50_0101
+     - A0 and A1
+     - B0
+   * - ``TX_TEMPLATE_EN`` bits 0, 1 and 15
+     - as written, so a value without them can stop the transmit stream
+     - read as one whatever is written
+   * - ``RX_ERRORS`` and ``TABLE_ECC``
+     - several events of one cycle are added over later cycles, and a clear
+       does not reach those still to be added
+     - every event of a cycle is added in that cycle
+   * - read and write data buffers after a stall
+     - about half a line per cycle while lines arrive every other cycle
+     - the full rate of the transmit stream and of ``mc_wr``
    * - ``REPLAY_TIMEOUT`` of 0
-     - acts as 65536
+     - acts as 65536 at A0, turns the time-out replay off at A1
      - turns the time-out replay off
-   * - every other register, the ports, the timing model's arcs
-     - as specified
-     - unchanged
-   * - masks
-     - the full set
-     - M1 to M5 and V1 to V4 change; V0, V5 to V9, M6 to M9 and the pad layer
-       and every base layer are A0's
 
-With the time-out off at A1 a flit lost at the end of a burst is recovered
-only by a nak that a later flit brings about, or once a nonzero value is
-written, and the responses and credits that it carries are held up until then
+With the time-out off a flit lost at the end of a burst is recovered only by a
+nak that a later flit brings about, or once a nonzero value is written, and
+the responses and credits that it carries are held up until then
 (doc/interface.rst). Software should turn the time-out off only for link
 bring-up. A write of a nonzero value with flits outstanding can start the
 first time-out up to 65,536 cycles later than the value, since the count runs
 on while it is off.
 
-A1 keeps A0's outline, pins, pin order, macros, clock tree and every cell in
-its place, so the chip's floorplan and routing to the block serve both. Its
-views are in ``build/views/a1/`` (``make a1-views``), timed with the updated
-kit; the timing model's figures move only on the replay time-out's paths from
-``REPLAY_TIMEOUT``, which are inside the block.
+B0 keeps the outline, pins, pin order and macro places of A0 and A1, so the
+chip's floorplan and routing to the block serve all three. Like A0 it carries
+82 groups of spare cells in its base layers and a stepping byte from tie cells
+(doc/plan.rst), so that a later change can be made in metal alone.
 
 Hand-off views
 --------------

@@ -554,10 +554,10 @@ of setup slack at SS, so that resizing can absorb the added capacitance.
 Spare cells and steppings
 -------------------------
 
-The block is taped out as stepping A0 with spare cells in its base layers, so
-that a later change of function can be made in metal alone. Stepping A0 is the
-kit-updated layout of release 1.4. Stepping A1 (release 1.5) is the first such
-change.
+The block is taped out with spare cells in its base layers, so that a later
+change of function can be made in metal alone. The current stepping, B0, is a
+new layout of every layer. It replaces A0 and the metal-only change A1 made
+from it (releases 1.4 and 1.5).
 
 Spare groups stand on a square grid of 20 um pitch, centred on the core (14
 columns and 9 lines). A grid point that lies on a row, with a row above it,
@@ -604,17 +604,19 @@ legalizer's shift of a group and for the report's 1 um sampling. A change of
 pitch or floorplan moves the grid's first line in the band, and the bar must
 then be derived again.
 
-The ``ID`` register's low byte is the stepping, 0x00 for A0 and 0x01 for A1.
-Each bit comes from its own tie cell behind a wrapper (``stepping_tie``), kept
-through synthesis and placement, and the spares stage puts a tie cell of the
-other value beside each (``spare_id<bit>_TIEHIx1`` at A0). Global placement
-puts the eight ties next to the register file's read multiplexer, which they
-feed. A metal change flips a bit by moving one connection.
+The ``ID`` register's low byte is the stepping: the base-layer step in its upper
+four bits and the metal step in its lower four, 0x10 for B0. Each bit comes
+from its own tie cell behind a wrapper (``stepping_tie``), kept through
+synthesis and placement, and the spares stage puts a tie cell of the other
+value beside each (``spare_id<bit>_TIEHIx1`` beside a low bit,
+``spare_id<bit>_TIELOx1`` beside a high one). Global placement puts the eight
+ties next to the register file's read multiplexer, which they feed. A metal
+change flips a bit by moving one connection.
 
-A0's RTL, testbench and scripts stay as released in 1.4, so that make rebuilds
-A0's layouts. Release 1.4 commits a digest of A0's base (eco/a0_base.digest:
-the cells, their places and the geometry of every layer below V1 of the
-kit-updated layout, written by ``make a0-digest``). ``make a0-digest-check``
-compares a rebuild with it and fails on any difference, and the ECO's sign-off
-configuration compares the two files as a rebuilt view.
+A metal-only stepping must leave B0's base as taped out, so the repository
+commits a digest of it (eco/b0_base.digest: the cells, their places and the
+geometry of every layer below V1 of the kit-updated layout, written by ``make
+base-digest``). ``make base-digest-check`` compares a rebuild with it and fails
+on any difference, and the ECO's sign-off configuration compares the two files
+as a rebuilt view.
 
