@@ -106,12 +106,18 @@ module tl_regs_file (
     .gclk        (tx_template_en_clk)
   );
 
+  // Bits 0, 1 and 15 have no flops and read as one, because without templates 0, 1 and 15 due
+  // credits, the last words of a line and a lone R could wait for ever.
+  logic [14:2] tx_template_en;
+
   always_ff @(posedge tx_template_en_clk) begin
     if (!rst_n)
-      cfg_tx_template_en <= 16'hFFFF;
+      tx_template_en <= '1;
     else
-      cfg_tx_template_en <= access_wdata;
+      tx_template_en <= access_wdata[14:2];
   end
+
+  assign cfg_tx_template_en = {1'b1, tx_template_en, 2'b11};
 
   // credit grants and replay window
   // the written value is read back and the clamped copy drives the core, both loaded by
