@@ -75,15 +75,15 @@ module knickpoint_tl #(
   logic [5:0]  cfg_inject;
   logic [5:0]  inject_taken;
 
-  logic ev_table_corrected;
-  logic ev_table_uncorrected;
+  logic [1:0] ev_table_corrected;
+  logic [1:0] ev_table_uncorrected;
   logic ev_wdb_corrected;
   logic ev_wdb_uncorrected;
   logic ev_rdb_corrected;
   logic ev_rdb_uncorrected;
   logic ev_rx_nak;
   logic ev_rx_dropped_flit;
-  logic ev_rx_dropped_chunk;
+  logic [2:0] ev_rx_dropped_chunks;
   logic ev_tx_replay_nak;
   logic ev_tx_replay_timeout;
   logic ev_link_error_replay;
@@ -234,7 +234,7 @@ module knickpoint_tl #(
     .inject_taken        (inject_taken[3:2]),
     .ev_corrected        (ev_wdb_corrected),
     .ev_uncorrected      (ev_wdb_uncorrected),
-    .ev_dropped_chunk    (ev_rx_dropped_chunk)
+    .ev_dropped_chunks   (ev_rx_dropped_chunks)
   );
 
   tl_rdb u_rdb (
@@ -335,10 +335,10 @@ module knickpoint_tl #(
     .ev_rdb_uncorrected   (ev_rdb_uncorrected),
     .ev_rx_nak            (ev_rx_nak),
     .ev_rx_dropped_flit   (ev_rx_dropped_flit),
-    .ev_rx_dropped_chunk  (ev_rx_dropped_chunk),
+    .ev_rx_dropped_chunks (ev_rx_dropped_chunks),
     .ev_tx_replay_nak     (ev_tx_replay_nak),
     .ev_tx_replay_timeout (ev_tx_replay_timeout),
-    .ev_link_error        (ev_link_error_replay | ev_table_uncorrected)
+    .ev_link_error        (ev_link_error_replay | (ev_table_uncorrected != 2'd0))
   );
 
   tl_passthru u_passthru (

@@ -41,8 +41,8 @@ module tl_cmd_table #(
   input  logic [5:0]             cfg_cmd_credits,
   input  logic [1:0]             cfg_inject,
   output logic [1:0]             inject_taken,
-  output logic                   ev_corrected,
-  output logic                   ev_uncorrected
+  output logic [1:0]             ev_corrected,
+  output logic [1:0]             ev_uncorrected
 );
 
   // command word: write, len, mem_tag, addr as in mc_cmd_data[51:0]
@@ -410,10 +410,6 @@ module tl_cmd_table #(
   logic [8:0] read_release_tag;
   logic       complete_release;
   logic [8:0] complete_release_tag;
-  logic [2:0] corrected_sum;
-  logic [2:0] uncorrected_sum;
-  logic [1:0] corrected_backlog;
-  logic [1:0] uncorrected_backlog;
   logic       read_event_corrected;
   logic       read_event_uncorrected;
   logic       complete_event_corrected;
@@ -459,23 +455,14 @@ module tl_cmd_table #(
     end
   end
 
-  // two checks can report in one cycle, so a short backlog keeps the count
-  assign corrected_sum = 3'(read_event_corrected) + 3'(complete_event_corrected) + 3'(corrected_backlog);
-  assign uncorrected_sum = 3'(read_event_uncorrected) + 3'(complete_event_uncorrected) + 3'(uncorrected_backlog);
-
+  // both checks can report in one cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ev_corrected <= 1'b0;
-      ev_uncorrected <= 1'b0;
-      corrected_backlog <= '0;
-      uncorrected_backlog <= '0;
+      ev_corrected <= '0;
+      ev_uncorrected <= '0;
     end else begin
-      ev_corrected <= corrected_sum != 3'd0;
-      ev_uncorrected <= uncorrected_sum != 3'd0;
-      if (corrected_sum != 3'd0)
-        corrected_backlog <= (corrected_sum > 3'd3) ? 2'd3 : 2'(corrected_sum - 3'd1);
-      if (uncorrected_sum != 3'd0)
-        uncorrected_backlog <= (uncorrected_sum > 3'd3) ? 2'd3 : 2'(uncorrected_sum - 3'd1);
+      ev_corrected <= 2'(read_event_corrected) + 2'(complete_event_corrected);
+      ev_uncorrected <= 2'(read_event_uncorrected) + 2'(complete_event_uncorrected);
     end
   end
 

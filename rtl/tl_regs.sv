@@ -27,15 +27,15 @@ module tl_regs (
   output logic [5:0]  cfg_inject,
   input  logic [5:0]  inject_taken,
 
-  input  logic        ev_table_corrected,
-  input  logic        ev_table_uncorrected,
+  input  logic [1:0]  ev_table_corrected,
+  input  logic [1:0]  ev_table_uncorrected,
   input  logic        ev_wdb_corrected,
   input  logic        ev_wdb_uncorrected,
   input  logic        ev_rdb_corrected,
   input  logic        ev_rdb_uncorrected,
   input  logic        ev_rx_nak,
   input  logic        ev_rx_dropped_flit,
-  input  logic        ev_rx_dropped_chunk,
+  input  logic [2:0]  ev_rx_dropped_chunks,
   input  logic        ev_tx_replay_nak,
   input  logic        ev_tx_replay_timeout,
   input  logic        ev_link_error
@@ -199,7 +199,7 @@ module tl_regs (
     .ev_rdb_uncorrected   (ev_rdb_uncorrected),
     .ev_rx_nak            (ev_rx_nak),
     .ev_rx_dropped_flit   (ev_rx_dropped_flit),
-    .ev_rx_dropped_chunk  (ev_rx_dropped_chunk),
+    .ev_rx_dropped_chunks (ev_rx_dropped_chunks),
     .ev_tx_replay_nak     (ev_tx_replay_nak),
     .ev_tx_replay_timeout (ev_tx_replay_timeout),
     .ev_link_error        (ev_link_error)

@@ -1,10 +1,11 @@
-module tl_regs_counter (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        clear,
-  input  logic        event_a,
-  input  logic        event_b,
-  output logic [15:0] count
+module tl_regs_counter #(
+  parameter int EVENT_BITS = 1
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  clear,
+  input  logic [EVENT_BITS-1:0] events,
+  output logic [15:0]           count
 );
 
   logic [15:0] base;
@@ -12,7 +13,7 @@ module tl_regs_counter (
 
   // events of the clearing cycle are kept
   assign base = clear ? 16'd0 : count;
-  assign sum = {1'b0, base} + 17'(event_a) + 17'(event_b);
+  assign sum = {1'b0, base} + 17'(events);
 
   always_ff @(posedge clk) begin
     if (!rst_n)

@@ -17,15 +17,15 @@ module tl_regs_file (
   output logic [5:0]  cfg_inject,
   input  logic [5:0]  inject_taken,
 
-  input  logic        ev_table_corrected,
-  input  logic        ev_table_uncorrected,
+  input  logic [1:0]  ev_table_corrected,
+  input  logic [1:0]  ev_table_uncorrected,
   input  logic        ev_wdb_corrected,
   input  logic        ev_wdb_uncorrected,
   input  logic        ev_rdb_corrected,
   input  logic        ev_rdb_uncorrected,
   input  logic        ev_rx_nak,
   input  logic        ev_rx_dropped_flit,
-  input  logic        ev_rx_dropped_chunk,
+  input  logic [2:0]  ev_rx_dropped_chunks,
   input  logic        ev_tx_replay_nak,
   input  logic        ev_tx_replay_timeout,
   input  logic        ev_link_error
@@ -278,34 +278,36 @@ module tl_regs_file (
 
   clock_gate u_table_corrected_gate (
     .clk         (clk),
-    .enable      (!rst_n || clear_table_ecc || ev_table_corrected),
+    .enable      (!rst_n || clear_table_ecc || ev_table_corrected != 2'd0),
     .test_enable (scan_en),
     .gclk        (table_corrected_clk)
   );
 
-  tl_regs_counter u_table_corrected (
-    .clk     (table_corrected_clk),
-    .rst_n   (rst_n),
-    .clear   (clear_table_ecc),
-    .event_a (ev_table_corrected),
-    .event_b (1'b0),
-    .count   (table_corrected)
+  tl_regs_counter #(
+    .EVENT_BITS(2)
+  ) u_table_corrected (
+    .clk    (table_corrected_clk),
+    .rst_n  (rst_n),
+    .clear  (clear_table_ecc),
+    .events (ev_table_corrected),
+    .count  (table_corrected)
   );
 
   clock_gate u_table_uncorrected_gate (
     .clk         (clk),
-    .enable      (!rst_n || clear_table_ecc || ev_table_uncorrected),
+    .enable      (!rst_n || clear_table_ecc || ev_table_uncorrected != 2'd0),
     .test_enable (scan_en),
     .gclk        (table_uncorrected_clk)
   );
 
-  tl_regs_counter u_table_uncorrected (
-    .clk     (table_uncorrected_clk),
-    .rst_n   (rst_n),
-    .clear   (clear_table_ecc),
-    .event_a (ev_table_uncorrected),
-    .event_b (1'b0),
-    .count   (table_uncorrected)
+  tl_regs_counter #(
+    .EVENT_BITS(2)
+  ) u_table_uncorrected (
+    .clk    (table_uncorrected_clk),
+    .rst_n  (rst_n),
+    .clear  (clear_table_ecc),
+    .events (ev_table_uncorrected),
+    .count  (table_uncorrected)
   );
 
   clock_gate u_wdb_corrected_gate (
@@ -316,12 +318,11 @@ module tl_regs_file (
   );
 
   tl_regs_counter u_wdb_corrected (
-    .clk     (wdb_corrected_clk),
-    .rst_n   (rst_n),
-    .clear   (clear_wdb_ecc),
-    .event_a (ev_wdb_corrected),
-    .event_b (1'b0),
-    .count   (wdb_corrected)
+    .clk    (wdb_corrected_clk),
+    .rst_n  (rst_n),
+    .clear  (clear_wdb_ecc),
+    .events (ev_wdb_corrected),
+    .count  (wdb_corrected)
   );
 
   clock_gate u_wdb_uncorrected_gate (
@@ -332,12 +333,11 @@ module tl_regs_file (
   );
 
   tl_regs_counter u_wdb_uncorrected (
-    .clk     (wdb_uncorrected_clk),
-    .rst_n   (rst_n),
-    .clear   (clear_wdb_ecc),
-    .event_a (ev_wdb_uncorrected),
-    .event_b (1'b0),
-    .count   (wdb_uncorrected)
+    .clk    (wdb_uncorrected_clk),
+    .rst_n  (rst_n),
+    .clear  (clear_wdb_ecc),
+    .events (ev_wdb_uncorrected),
+    .count  (wdb_uncorrected)
   );
 
   clock_gate u_rdb_corrected_gate (
@@ -348,12 +348,11 @@ module tl_regs_file (
   );
 
   tl_regs_counter u_rdb_corrected (
-    .clk     (rdb_corrected_clk),
-    .rst_n   (rst_n),
-    .clear   (clear_rdb_ecc),
-    .event_a (ev_rdb_corrected),
-    .event_b (1'b0),
-    .count   (rdb_corrected)
+    .clk    (rdb_corrected_clk),
+    .rst_n  (rst_n),
+    .clear  (clear_rdb_ecc),
+    .events (ev_rdb_corrected),
+    .count  (rdb_corrected)
   );
 
   clock_gate u_rdb_uncorrected_gate (
@@ -364,12 +363,11 @@ module tl_regs_file (
   );
 
   tl_regs_counter u_rdb_uncorrected (
-    .clk     (rdb_uncorrected_clk),
-    .rst_n   (rst_n),
-    .clear   (clear_rdb_ecc),
-    .event_a (ev_rdb_uncorrected),
-    .event_b (1'b0),
-    .count   (rdb_uncorrected)
+    .clk    (rdb_uncorrected_clk),
+    .rst_n  (rst_n),
+    .clear  (clear_rdb_ecc),
+    .events (ev_rdb_uncorrected),
+    .count  (rdb_uncorrected)
   );
 
   clock_gate u_rx_naks_gate (
@@ -380,28 +378,33 @@ module tl_regs_file (
   );
 
   tl_regs_counter u_rx_naks (
-    .clk     (rx_naks_clk),
-    .rst_n   (rst_n),
-    .clear   (clear_rx_errors),
-    .event_a (ev_rx_nak),
-    .event_b (1'b0),
-    .count   (rx_naks)
+    .clk    (rx_naks_clk),
+    .rst_n  (rst_n),
+    .clear  (clear_rx_errors),
+    .events (ev_rx_nak),
+    .count  (rx_naks)
   );
+
+  // a dropped flit and a cycle's dropped chunks are added together
+  logic [3:0] rx_dropped_events;
+
+  assign rx_dropped_events = 4'(ev_rx_dropped_flit) + 4'(ev_rx_dropped_chunks);
 
   clock_gate u_rx_dropped_gate (
     .clk         (clk),
-    .enable      (!rst_n || clear_rx_errors || ev_rx_dropped_flit || ev_rx_dropped_chunk),
+    .enable      (!rst_n || clear_rx_errors || ev_rx_dropped_flit || ev_rx_dropped_chunks != 3'd0),
     .test_enable (scan_en),
     .gclk        (rx_dropped_clk)
   );
 
-  tl_regs_counter u_rx_dropped (
-    .clk     (rx_dropped_clk),
-    .rst_n   (rst_n),
-    .clear   (clear_rx_errors),
-    .event_a (ev_rx_dropped_flit),
-    .event_b (ev_rx_dropped_chunk),
-    .count   (rx_dropped)
+  tl_regs_counter #(
+    .EVENT_BITS(4)
+  ) u_rx_dropped (
+    .clk    (rx_dropped_clk),
+    .rst_n  (rst_n),
+    .clear  (clear_rx_errors),
+    .events (rx_dropped_events),
+    .count  (rx_dropped)
   );
 
   clock_gate u_tx_replays_nak_gate (
@@ -412,12 +415,11 @@ module tl_regs_file (
   );
 
   tl_regs_counter u_tx_replays_nak (
-    .clk     (tx_replays_nak_clk),
-    .rst_n   (rst_n),
-    .clear   (clear_tx_replays),
-    .event_a (ev_tx_replay_nak),
-    .event_b (1'b0),
-    .count   (tx_replays_nak)
+    .clk    (tx_replays_nak_clk),
+    .rst_n  (rst_n),
+    .clear  (clear_tx_replays),
+    .events (ev_tx_replay_nak),
+    .count  (tx_replays_nak)
   );
 
   clock_gate u_tx_replays_timeout_gate (
@@ -428,12 +430,11 @@ module tl_regs_file (
   );
 
   tl_regs_counter u_tx_replays_timeout (
-    .clk     (tx_replays_timeout_clk),
-    .rst_n   (rst_n),
-    .clear   (clear_tx_replays),
-    .event_a (ev_tx_replay_timeout),
-    .event_b (1'b0),
-    .count   (tx_replays_timeout)
+    .clk    (tx_replays_timeout_clk),
+    .rst_n  (rst_n),
+    .clear  (clear_tx_replays),
+    .events (ev_tx_replay_timeout),
+    .count  (tx_replays_timeout)
   );
 
   // stepping byte of the ID register

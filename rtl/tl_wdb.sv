@@ -27,7 +27,7 @@ module tl_wdb #(
   output logic [1:0]            inject_taken,
   output logic                  ev_corrected,
   output logic                  ev_uncorrected,
-  output logic                  ev_dropped_chunk
+  output logic [2:0]            ev_dropped_chunks
 );
 
   // chunks owed by allocated writes
@@ -304,26 +304,12 @@ module tl_wdb #(
     end
   end
 
-  // One dropped-chunk event a cycle, with the rest carried in a backlog as
-  // wide as the counter it feeds, so that a burst is counted late but whole.
-  logic [15:0] drop_backlog;
-  logic [15:0] drop_total;
-
-  assign drop_total = drop_backlog + 16'(dropped);
-
+  // dropped chunks, up to seven a cycle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drop_backlog <= '0;
-      ev_dropped_chunk <= 1'b0;
-    end else begin
-      ev_dropped_chunk <= drop_total != 16'd0;
-      if (drop_total == 16'd0)
-        drop_backlog <= '0;
-      else if (drop_backlog > 16'hfff8)
-        drop_backlog <= 16'hffff;
-      else
-        drop_backlog <= drop_total - 16'd1;
-    end
+    if (!rst_n)
+      ev_dropped_chunks <= '0;
+    else
+      ev_dropped_chunks <= dropped;
   end
 
 endmodule
