@@ -125,5 +125,8 @@ Registers
 ``tl_regs`` drives the ``cfg_*`` values in the ``clk`` domain, already clamped to
 their ranges. ``cfg_inject`` bits stay high until the owning unit pulses the
 matching ``inject_taken`` bit, in the cycle in which it writes the corrupted
-word. Each ``ev_*`` input is a pulse that adds one to its counter. Counter
-halves that have two sources add both.
+word. Each ``ev_*`` input gives the number of its events in the cycle, and its
+counter adds them all in that cycle: one bit for most, two bits for the
+command table's two checks (``ev_table_corrected``, ``ev_table_uncorrected``)
+and three for the chunks that the write buffer drops (``ev_rx_dropped_chunks``).
+Counter halves that have two sources add both.
