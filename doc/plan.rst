@@ -187,15 +187,51 @@ Data buffers
 
 Each data buffer has 128 lines in two banks of 64. A bank is two 64x256 RAMs
 side by side for the 512 data bits and a 64x64 register file for the 64 check
-bits. Lines alternate banks in arrival order, and each bank is a circular
-buffer, because lines leave in the order in which they arrived. A bank therefore
-never holds more than 64 of the 128 lines. When a write and a read meet in one
-bank, the write goes ahead and the read waits one cycle, so writes never stall.
-The next write goes to the other bank, so the two are then out of phase, and the
-buffers keep the full rate of 7/9 lines per cycle even after a stall has filled
-them. Steering each write away from the bank being read, with the other bank as
-a fallback, was tried first: after a stall filled both banks it made reads wait
-for as long as writes kept arriving, and the stream ran dry.
+bits. Lines leave in the order in which they arrived. Each line keeps the bank
+that it was written to in a bit indexed by its arrival order, and each bank is a
+circular buffer, because the lines of one bank also leave in arrival order. The
+caller reserves a line for every write (the command table for read data, the
+write-line credits for write data), so a write finds at most 127 lines stored
+and never stalls. The bank of every write is chosen as follows:
+
+- A write in a cycle in which the oldest line is to be read goes to the other
+  bank, if that bank has a free line and holds at most two lines more than the
+  bank being read.
+- If not, the write goes to the bank being read, and the read waits one cycle.
+- A write in a cycle with no read goes to the bank with fewer lines, or to the
+  bank not written last when both hold the same number.
+
+A write that meets a read is steered away from it, so with writes every other
+cycle and a read in every cycle, each write lands in the bank that is not being
+read. Writes then tend to meet reads of one bank, and the other bank gains one
+line on it in every two cycles. Once it is three lines ahead, a write takes the
+bank being read and the read waits. That shifts the reads by one cycle against
+the writes, which then meet reads of the other bank, so the difference runs back
+to three lines the other way. The difference swings over six lines at one line
+in two cycles, so a read waits about once in 14 cycles. The buffer then gives
+out about 13/14 of a line per cycle, above the 7/9 that full flits take, and the
+write buffer drains at that rate against one line per cycle at most.
+Strict alternation of the banks in arrival order loses more. A write in every
+other cycle then meets the next line's bank each time, and the read moves only in
+the cycles between writes, at 1/2 line per cycle.
+
+Near a full buffer, the bound on the difference keeps either bank from filling
+while the other has room. A stall fills the buffer with no reads, so its writes
+go to the bank with fewer lines, and both banks end with 64 lines, those of the
+stall in alternating order. With
+no bound, writes that meet reads of a run of lines in one bank all go to the
+other bank, which fills while the oldest line is still in the first. Every write
+would then take the bank being read, and reads would wait for as long as writes
+kept arriving. With the bound, the banks stay within a few lines of each other.
+A bank is full only when the buffer is within a few lines of full, and the
+reservation lets no more than those few writes arrive before reads free lines,
+so a read waits at most that many cycles.
+
+The read enable reaches the RAM pins, so it comes from registered state alone.
+The bank of the oldest line is a register loaded one cycle ahead, from the
+stored bit of the next line or, when the buffer holds one line or none, from the
+bank chosen for the write in the same cycle. The comparisons of the two bank
+counts are also registered flags.
 
 The check bits of a line reach the register file one edge after its data reach
 the RAMs, from a register, because the encoder's output cannot also cross to the
