@@ -16,29 +16,45 @@ module tl_buf_store (
   output logic         read_uncorrectable
 );
 
-  // Lines alternate banks in arrival order, and each bank is a circular buffer,
-  // because lines leave in the order in which they were written. A read and a
-  // write that meet in one bank cost the read one cycle, after which the two
-  // are out of phase.
+  // Lines leave in arrival order, and each keeps the bank it was written to, so
+  // that each bank is a circular buffer. A write that meets a read goes to the
+  // other bank while that bank has room and stays within two lines of the bank
+  // being read; otherwise the read waits a cycle. A write with no read evens the
+  // counts, so that neither bank fills while the other has room.
   logic [1:0][6:0] count;
+  logic [1:0][6:0] count_next;
   logic [1:0][5:0] write_row;
   logic [1:0][5:0] read_row;
 
-  logic [6:0] order_write;
-  logic [6:0] order_read;
-  logic [7:0] order_count;
-  logic [7:0] order_count_next;
-  logic       has_line;
-  logic       head_bank;
-  logic       target_bank;
-  logic       read_candidate;
+  logic [6:0]   order_write;
+  logic [6:0]   order_read;
+  logic [7:0]   order_count;
+  logic [7:0]   order_count_next;
+  logic [127:0] line_bank;
+  logic         has_line;
+  logic         one_line;
+  logic         head_bank;
+  logic         away_bank;
+  logic         target_bank;
+  logic         read_candidate;
 
-  assign target_bank = order_write[0];
-  assign head_bank = order_read[0];
+  // registered from the next counts, so that the read enable sees flops alone
+  logic [1:0] away_room;
+  logic       lighter_bank;
+  logic       last_bank;
 
+  assign away_bank = ~head_bank;
   assign read_candidate = read_request & has_line;
-  assign read_issue = read_candidate & ~(write_valid & target_bank == head_bank);
+  assign target_bank = read_candidate ? (away_room[away_bank] ? away_bank : head_bank) : lighter_bank;
+  assign read_issue = read_candidate & ~(write_valid & ~away_room[away_bank]);
   assign order_count_next = order_count + 8'(write_valid) - 8'(read_issue);
+
+  always_comb begin
+    for (int b = 0; b < 2; b++)
+      count_next[b] = count[b]
+                      + 7'(write_valid && target_bank == 1'(b))
+                      - 7'(read_issue && head_bank == 1'(b));
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -49,24 +65,52 @@ module tl_buf_store (
       order_read <= '0;
       order_count <= '0;
       has_line <= 1'b0;
+      one_line <= 1'b0;
+      away_room <= 2'b11;
+      lighter_bank <= 1'b0;
+      last_bank <= 1'b1;
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (write_valid && target_bank == 1'(b))
           write_row[b] <= write_row[b] + 6'd1;
         if (read_issue && head_bank == 1'(b))
           read_row[b] <= read_row[b] + 6'd1;
-        count[b] <= count[b]
-                    + 7'(write_valid && target_bank == 1'(b))
-                    - 7'(read_issue && head_bank == 1'(b));
+        away_room[b] <= count_next[b] != 7'd64 && 8'(count_next[b]) <= 8'(count_next[1 - b]) + 8'd2;
       end
+      count <= count_next;
 
-      if (write_valid)
+      if (write_valid) begin
         order_write <= order_write + 7'd1;
+        last_bank <= target_bank;
+      end
       if (read_issue)
         order_read <= order_read + 7'd1;
       order_count <= order_count_next;
       has_line <= order_count_next != 8'd0;
+      one_line <= order_count_next == 8'd1;
+
+      if (count_next[0] != count_next[1])
+        lighter_bank <= count_next[1] < count_next[0];
+      else
+        lighter_bank <= write_valid ? ~target_bank : ~last_bank;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid)
+      line_bank[order_write] <= target_bank;
+  end
+
+  // The head bank is loaded a cycle ahead from the next line's bit, so the
+  // 128-way select stays off the read enable. A write into an empty buffer, or
+  // into one whose only line leaves, becomes the next head itself.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      head_bank <= 1'b0;
+    else if (!has_line || (one_line && read_issue))
+      head_bank <= target_bank;
+    else if (read_issue)
+      head_bank <= line_bank[order_read + 7'd1];
   end
 
   // check bits, then the injected flips on chunk 0
@@ -204,6 +248,10 @@ module tl_buf_store (
   always_ff @(posedge clk) begin
     if (rst_n && write_valid)
       assert (!count[target_bank][6]);
+    if (rst_n && has_line)
+      assert (head_bank == line_bank[order_read]);
+    if (rst_n && read_issue)
+      assert (count[head_bank] != 7'd0);
   end
 
 endmodule
