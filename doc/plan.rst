@@ -195,37 +195,45 @@ write-line credits for write data), so a write finds at most 127 lines stored
 and never stalls. The bank of every write is chosen as follows:
 
 - A write in a cycle in which the oldest line is to be read goes to the other
-  bank, if that bank has a free line and holds at most two lines more than the
-  bank being read.
+  bank when that bank has a free line and one of the following holds: the last
+  line written is in the bank being read, or no write came in the cycle before
+  and the other bank holds at most two lines more than the bank being read. The
+  first case continues the alternation of the banks, and the second steers a
+  write away from the read against the alternation.
 - If not, the write goes to the bank being read, and the read waits one cycle.
+  A write never goes to a full bank, and the other bank then has room.
 - A write in a cycle with no read goes to the bank with fewer lines, or to the
   bank not written last when both hold the same number.
 
-A write that meets a read is steered away from it, so with writes every other
-cycle and a read in every cycle, each write lands in the bank that is not being
-read. Writes then tend to meet reads of one bank, and the other bank gains one
-line on it in every two cycles. Once it is three lines ahead, a write takes the
-bank being read and the read waits. That shifts the reads by one cycle against
-the writes, which then meet reads of the other bank, so the difference runs back
-to three lines the other way. The difference swings over six lines at one line
-in two cycles, so a read waits about once in 14 cycles. The buffer then gives
-out about 13/14 of a line per cycle, above the 7/9 that full flits take, and the
+Writes in consecutive cycles keep the banks alternating. A write whose turn
+falls on the bank being read makes the read wait once, and the reads and writes
+are then out of phase, so no read waits while both go on in every cycle.
+This holds only for writes in consecutive cycles. With a write every other
+cycle and a read in every cycle, the read between two writes moves the head to
+the bank that the next write would take by alternation, so every write would
+make a read wait, and the read would move at 1/2 line per cycle. Such a write
+follows a cycle without one, so it is steered away from the read instead.
+Writes then tend to meet reads of one bank, and the other bank gains one line on
+it in every two cycles. Once it is three lines ahead, a write takes the bank
+being read and the read waits. That shifts the reads by one cycle against the
+writes, which then meet reads of the other bank, so the difference runs back to
+three lines the other way. The difference swings over six lines at one line in
+two cycles, so a read waits about once in 14 cycles. The buffer then gives out
+about 13/14 of a line per cycle, above the 7/9 that full flits take, and the
 write buffer drains at that rate against one line per cycle at most.
-Strict alternation of the banks in arrival order loses more. A write in every
-other cycle then meets the next line's bank each time, and the read moves only in
-the cycles between writes, at 1/2 line per cycle.
 
 Near a full buffer, the bound on the difference keeps either bank from filling
 while the other has room. A stall fills the buffer with no reads, so its writes
 go to the bank with fewer lines, and both banks end with 64 lines, those of the
-stall in alternating order. With
-no bound, writes that meet reads of a run of lines in one bank all go to the
-other bank, which fills while the oldest line is still in the first. Every write
-would then take the bank being read, and reads would wait for as long as writes
-kept arriving. With the bound, the banks stay within a few lines of each other.
-A bank is full only when the buffer is within a few lines of full, and the
-reservation lets no more than those few writes arrive before reads free lines,
-so a read waits at most that many cycles.
+stall in alternating order. Writes steered against the alternation would, with
+no bound, all go to the other bank while reads take a run of lines in one bank,
+and that bank would fill while the oldest line is still in the first. Every
+write would then take the bank being read, and reads would wait for as long as
+writes kept arriving. With the bound, and with writes in consecutive cycles
+alternating, the banks stay within a few lines of each other. A bank is full
+only when the buffer is within a few lines of full, and the reservation lets no
+more than those few writes arrive before reads free lines, so a read waits at
+most that many cycles.
 
 The read enable reaches the RAM pins, so it comes from registered state alone.
 The bank of the oldest line is a register loaded one cycle ahead, from the
