@@ -18,9 +18,10 @@ module tl_buf_store (
 
   // Lines leave in arrival order, and each keeps the bank it was written to, so
   // that each bank is a circular buffer. A write that meets a read goes to the
-  // other bank while that bank has room and stays within two lines of the bank
-  // being read; otherwise the read waits a cycle. A write with no read evens the
-  // counts, so that neither bank fills while the other has room.
+  // other bank when that continues the alternation of the banks, or when no
+  // write came in the cycle before and that bank is at most two lines ahead.
+  // Otherwise the read waits a cycle. A write with no read evens the counts, so
+  // that neither bank fills while the other has room.
   logic [1:0][6:0] count;
   logic [1:0][6:0] count_next;
   logic [1:0][5:0] write_row;
@@ -39,14 +40,19 @@ module tl_buf_store (
   logic         read_candidate;
 
   // registered from the next counts, so that the read enable sees flops alone
-  logic [1:0] away_room;
+  logic [1:0] bank_full;
+  logic [1:0] within_two;
   logic       lighter_bank;
   logic       last_bank;
+  logic       write_before;
+  logic       steer;
 
   assign away_bank = ~head_bank;
   assign read_candidate = read_request & has_line;
-  assign target_bank = read_candidate ? (away_room[away_bank] ? away_bank : head_bank) : lighter_bank;
-  assign read_issue = read_candidate & ~(write_valid & ~away_room[away_bank]);
+  assign steer = ~bank_full[away_bank]
+                 & (last_bank == head_bank | bank_full[head_bank] | ~write_before & within_two[away_bank]);
+  assign target_bank = read_candidate ? (steer ? away_bank : head_bank) : lighter_bank;
+  assign read_issue = read_candidate & ~(write_valid & ~steer);
   assign order_count_next = order_count + 8'(write_valid) - 8'(read_issue);
 
   always_comb begin
@@ -66,19 +72,23 @@ module tl_buf_store (
       order_count <= '0;
       has_line <= 1'b0;
       one_line <= 1'b0;
-      away_room <= 2'b11;
+      bank_full <= 2'b00;
+      within_two <= 2'b11;
       lighter_bank <= 1'b0;
       last_bank <= 1'b1;
+      write_before <= 1'b0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (write_valid && target_bank == 1'(b))
           write_row[b] <= write_row[b] + 6'd1;
         if (read_issue && head_bank == 1'(b))
           read_row[b] <= read_row[b] + 6'd1;
-        away_room[b] <= count_next[b] != 7'd64 && 8'(count_next[b]) <= 8'(count_next[1 - b]) + 8'd2;
+        bank_full[b] <= count_next[b] == 7'd64;
+        within_two[b] <= 8'(count_next[b]) <= 8'(count_next[1 - b]) + 8'd2;
       end
       count <= count_next;
 
+      write_before <= write_valid;
       if (write_valid) begin
         order_write <= order_write + 7'd1;
         last_bank <= target_bank;
