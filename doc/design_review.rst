@@ -237,15 +237,16 @@ names are the testbench runs (``+test=NAME``) and the flow's records in runs/.
        cycles only, and ``ltx_ready`` low for 1,500 cycles. With lines
        alternating banks in arrival order, each write met the bank of the
        next line to be read, so after ``ltx_ready`` rose the read buffer gave
-       out 0.53 lines per cycle and flits carried 4.9 of 7 slots while 118
-       lines waited. The write buffer's drain locked the same way at 0.54
+       out 0.53 lines per cycle and flits carried 4.9 of 7 slots while at
+       least 118 lines waited. The write buffer's drain locked the same way at 0.54
        lines per cycle with a line written every other cycle.
      - high
      - Each line keeps its bank in a bit. A write that meets a read goes to
-       the other bank while that bank has room and holds at most two lines
-       more than the bank being read, and a write with no read goes to the
-       bank with fewer lines. The head bank is registered a cycle ahead.
-       This replaces the fix of SR-5.
+       the other bank when that continues the alternation, or when no write
+       came in the cycle before and that bank holds at most two lines more
+       than the bank being read. A write with no read goes to the bank with
+       fewer lines. The head bank is registered a cycle ahead. This replaces
+       the fix of SR-5.
      - ``banks``: slots per flit and lines per cycle in the 300 cycles after
        the stall (bar 6.9 and 0.74), also with acknowledgements up to 30
        cycles late and interleaved reads, and the write buffer's drain (bar
