@@ -187,59 +187,41 @@ Data buffers
 
 Each data buffer has 128 lines in two banks of 64. A bank is two 64x256 RAMs
 side by side for the 512 data bits and a 64x64 register file for the 64 check
-bits. Lines leave in the order in which they arrived. Each line keeps the bank
-that it was written to in a bit indexed by its arrival order, and each bank is a
-circular buffer, because the lines of one bank also leave in arrival order. The
-caller reserves a line for every write (the command table for read data, the
-write-line credits for write data), so a write finds at most 127 lines stored
-and never stalls. The bank of every write is chosen as follows:
+bits. Lines alternate banks in arrival order, and each bank is a circular
+buffer, because lines leave in the order in which they arrived. A bank
+therefore never holds more than 64 of the 128 lines. The caller reserves a line
+for every write (the command table for read data, the write-line credits for
+write data), so a write always finds room.
 
-- A write in a cycle in which the oldest line is to be read goes to the other
-  bank when that bank has a free line and one of the following holds: the last
-  line written is in the bank being read, or no write came in the cycle before
-  and the other bank holds at most two lines more than the bank being read. The
-  first case continues the alternation of the banks, and the second steers a
-  write away from the read against the alternation.
-- If not, the write goes to the bank being read, and the read waits one cycle.
-  A write never goes to a full bank, and the other bank then has room.
-- A write in a cycle with no read goes to the bank with fewer lines, or to the
-  bank not written last when both hold the same number.
+A write never goes into the bank that is being read in its cycle. A write whose
+turn falls on that bank waits one cycle in a hold register, which keeps the line
+with its check bits, and is written at the next edge. Lines alternate banks, so
+the read of the next cycle, if there is one, is of the other bank, and the held
+line always goes in at once. The new write of that cycle belongs to the other
+bank. It goes straight in, or into the hold register as the held line leaves
+it when it meets that cycle's read. Both banks can therefore be written at one
+edge, and each bank has its own register for the check bits that follow the
+data. A held line is never the oldest line: the read that made it wait was of
+a line of the same bank, at least two places older, and the line between the
+two is read first.
 
-Writes in consecutive cycles keep the banks alternating. A write whose turn
-falls on the bank being read makes the read wait once, and the reads and writes
-are then out of phase, so no read waits while both go on in every cycle.
-This holds only for writes in consecutive cycles. With a write every other
-cycle and a read in every cycle, the read between two writes moves the head to
-the bank that the next write would take by alternation, so every write would
-make a read wait, and the read would move at 1/2 line per cycle. Such a write
-follows a cycle without one, so it is steered away from the read instead.
-Writes then tend to meet reads of one bank, and the other bank gains one line on
-it in every two cycles. Once it is three lines ahead, a write takes the bank
-being read and the read waits. That shifts the reads by one cycle against the
-writes, which then meet reads of the other bank, so the difference runs back to
-three lines the other way. The difference swings over six lines at one line in
-two cycles, so a read waits about once in 14 cycles. The buffer then gives out
-about 13/14 of a line per cycle, above the 7/9 that full flits take, and the
-write buffer drains at that rate against one line per cycle at most.
+Reads never wait for writes, and writes never stall. Each buffer gives out a
+line in every cycle in which its reader asks for one and a line is stored,
+whatever the pattern of writes, so the read buffer keeps the stream at 7/9
+lines per cycle after a stall has filled it, and the write buffer drains at the
+rate of ``mc_wr``. Without the hold register a write that met the bank being
+read made the read wait. With a write every other cycle after a stall, each
+write met the bank of the next line, and the read moved only between writes, at
+1/2 line per cycle. Steering such a write to the other bank (with each line's
+bank kept in a bit) avoids that case but builds runs of lines in one bank.
+Writes in consecutive cycles, or a nearly full buffer, then leave no room in the
+other bank while a run is read, and reads wait again, down to about 0.53 lines
+per cycle. The hold register costs 578 flops in each buffer, loaded through a
+clock gate only in cycles in which a write meets a read of its bank.
 
-Near a full buffer, the bound on the difference keeps either bank from filling
-while the other has room. A stall fills the buffer with no reads, so its writes
-go to the bank with fewer lines, and both banks end with 64 lines, those of the
-stall in alternating order. Writes steered against the alternation would, with
-no bound, all go to the other bank while reads take a run of lines in one bank,
-and that bank would fill while the oldest line is still in the first. Every
-write would then take the bank being read, and reads would wait for as long as
-writes kept arriving. With the bound, and with writes in consecutive cycles
-alternating, the banks stay within a few lines of each other. A bank is full
-only when the buffer is within a few lines of full, and the reservation lets no
-more than those few writes arrive before reads free lines, so a read waits at
-most that many cycles.
-
-The read enable reaches the RAM pins, so it comes from registered state alone.
-The bank of the oldest line is a register loaded one cycle ahead, from the
-stored bit of the next line or, when the buffer holds one line or none, from the
-bank chosen for the write in the same cycle. The comparisons of the two bank
-counts are also registered flags.
+The read enable reaches the RAM pins. It depends on the reader's request, the
+flag that a line is stored and the bank of the oldest line (bit 0 of the read
+pointer), and on no write.
 
 The check bits of a line reach the register file one edge after its data reach
 the RAMs, from a register, because the encoder's output cannot also cross to the
