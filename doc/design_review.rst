@@ -5,7 +5,10 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Findings DR-1 to DR-9 come
 from the first review and SR-1 to SR-5 from a second one. DR-10 to DR-14 come
 from the review of the plan for spare cells and stepping A1, before release
-1.4's layout and A1's RTL. CG-1 to CG-5 come
+1.4's layout and A1's RTL. DR-15 is the case that showed SR-5's fix to be
+wrong, and BR-1 to BR-4 come from the review of the plan's first correction of
+it (a write that meets a read steered to the other bank), before stepping B0's
+layout. CG-1 to CG-5 come
 from the review of the clock gating plan of release 1.1 (doc/clock_gating.rst),
 before its RTL was written; for CG-1 to CG-3 each fault was also built into a
 copy of the release 1.1 RTL and run against the testbench (run cg-faults). Each fault below was
@@ -231,23 +234,61 @@ names are the testbench runs (``+test=NAME``) and the flow's records in runs/.
        derives the distance bar (three pitches) from the pitch.
      - The spare report's faulty cases of a removed group and of four
        removed groups past the distance bar.
-
    * - DR-15
      - Four-line reads in one-header flits, read data on ``mc_rd`` in even
        cycles only, and ``ltx_ready`` low for 1,500 cycles. With lines
-       alternating banks in arrival order, each write met the bank of the
-       next line to be read, so after ``ltx_ready`` rose the read buffer gave
-       out 0.53 lines per cycle and flits carried 4.9 of 7 slots while at
-       least 118 lines waited. The write buffer's drain locked the same way at 0.54
-       lines per cycle with a line written every other cycle.
+       alternating banks in arrival order and a read waiting for a write into
+       its bank, each write met the bank of the next line to be read, so after
+       ``ltx_ready`` rose the read buffer gave out 0.53 lines per cycle and
+       flits carried 4.9 of 7 slots while at least 118 lines waited. The write
+       buffer's drain locked the same way at 0.54 lines per cycle with a line
+       written every other cycle.
      - high
-     - Each line keeps its bank in a bit. A write that meets a read goes to
-       the other bank when that continues the alternation, or when no write
-       came in the cycle before and that bank holds at most two lines more
-       than the bank being read. A write with no read goes to the bank with
-       fewer lines. The head bank is registered a cycle ahead. This replaces
-       the fix of SR-5.
+     - A write that meets a read of its bank waits one cycle in a hold
+       register and goes in at the next edge, when the read is of the other
+       bank, so reads never wait for writes (BR-1). This replaces the fix of
+       SR-5.
      - ``banks``: slots per flit and lines per cycle in the 300 cycles after
        the stall (bar 6.9 and 0.74), also with acknowledgements up to 30
        cycles late and interleaved reads, and the write buffer's drain (bar
        0.85 lines per cycle), at four and two lanes.
+   * - BR-1
+     - The first correction steered a write that met a read to the other bank
+       while that bank held at most two lines more. Writes every other cycle
+       then leave runs of seven lines in one bank, and when writes come in
+       every cycle while such a run is read, the bound sends two writes in
+       three to the bank being read: seven lines in 13 cycles, 0.53 lines per
+       cycle with up to 124 lines waiting. A wider bound gave longer runs and
+       no better rate (0.47 at 8 and 16).
+     - high
+     - No steering. Lines alternate banks, and a write that meets a read of
+       its bank is held for one cycle in a register of 578 flops.
+     - ``banks``: read data in every cycle after lines that came on even
+       cycles only (6.87 slots per flit with the steering rule, 7.00 with the
+       hold register).
+   * - BR-2
+     - The plan loaded the head bank from the bank chosen for a write whenever
+       the buffer held one line or none. With one line stored, no read and a
+       write steered to the emptier bank, the new line became the head and
+       left before the older one.
+     - medium
+     - Wording of the first correction (its RTL loaded the head from a write
+       only into an empty buffer or as the only line left). With alternation
+       the head bank is bit 0 of the read pointer.
+     - Every run's scoreboard checks line order; ``banks``.
+   * - BR-3
+     - Near a full buffer with the memory controller answering in the cycle
+       after a command, a freed line lets one write in, which met a full
+       other bank and took the bank being read: 0.69 lines per cycle.
+     - medium
+     - The hold register: a write never makes a read wait, however full the
+       buffer.
+     - ``banks``: the phases from a read buffer filled by a stall, with read
+       data 2 to 6 cycles after the command. No run answers in the cycle
+       after the command while the buffer is full.
+   * - BR-4
+     - The first correction gave the bank difference that triggers a wait as
+       three lines; after the write it is four.
+     - low
+     - Text only, and the rule it described is gone.
+     - None needed.
