@@ -188,14 +188,40 @@ Data buffers
 Each data buffer has 128 lines in two banks of 64. A bank is two 64x256 RAMs
 side by side for the 512 data bits and a 64x64 register file for the 64 check
 bits. Lines alternate banks in arrival order, and each bank is a circular
-buffer, because lines leave in the order in which they arrived. A bank therefore
-never holds more than 64 of the 128 lines. When a write and a read meet in one
-bank, the write goes ahead and the read waits one cycle, so writes never stall.
-The next write goes to the other bank, so the two are then out of phase, and the
-buffers keep the full rate of 7/9 lines per cycle even after a stall has filled
-them. Steering each write away from the bank being read, with the other bank as
-a fallback, was tried first: after a stall filled both banks it made reads wait
-for as long as writes kept arriving, and the stream ran dry.
+buffer, because lines leave in the order in which they arrived. A bank
+therefore never holds more than 64 of the 128 lines. The caller reserves a line
+for every write (the command table for read data, the write-line credits for
+write data), so a write always finds room.
+
+A write never goes into the bank that is being read in its cycle. A write whose
+turn falls on that bank waits one cycle in a hold register, which keeps the line
+with its check bits, and is written at the next edge. Lines alternate banks, so
+the read of the next cycle, if there is one, is of the other bank, and the held
+line always goes in at once. The new write of that cycle belongs to the other
+bank. It goes straight in, or into the hold register as the held line leaves
+it when it meets that cycle's read. Both banks can therefore be written at one
+edge, and each bank has its own register for the check bits that follow the
+data. A held line is never the oldest line: the read that made it wait was of
+a line of the same bank, at least two places older, and the line between the
+two is read first.
+
+Reads never wait for writes, and writes never stall. Each buffer gives out a
+line in every cycle in which its reader asks for one and a line is stored,
+whatever the pattern of writes, so the read buffer keeps the stream at 7/9
+lines per cycle after a stall has filled it, and the write buffer drains at the
+rate of ``mc_wr``. Without the hold register a write that met the bank being
+read made the read wait. With a write every other cycle after a stall, each
+write met the bank of the next line, and the read moved only between writes, at
+1/2 line per cycle. Steering such a write to the other bank (with each line's
+bank kept in a bit) avoids that case but builds runs of lines in one bank.
+Writes in consecutive cycles, or a nearly full buffer, then leave no room in the
+other bank while a run is read, and reads wait again, down to about 0.53 lines
+per cycle. The hold register costs 578 flops in each buffer, loaded through a
+clock gate only in cycles in which a write meets a read of its bank.
+
+The read enable reaches the RAM pins. It depends on the reader's request, the
+flag that a line is stored and the bank of the oldest line (bit 0 of the read
+pointer), and on no write.
 
 The check bits of a line reach the register file one edge after its data reach
 the RAMs, from a register, because the encoder's output cannot also cross to the
