@@ -189,7 +189,8 @@ names are the testbench runs (``+test=NAME``) and the flow's records in runs/.
        testbench changes are a patch (eco/a1.patch) that make applies to a
        copy, and A1's reference netlist and testbench come from the copy.
      - A1's sign-off configuration names the patched copy (eco/a1_design.json).
-       ``make a0-digest-check`` in every build from release 1.5 on.
+       At release 1.5 ``make a0-digest-check`` in every build, and from
+       stepping B0 on ``make base-digest-check`` against B0's digest.
    * - DR-11
      - A1's frozen table compares A1 with the eco-20 of the same build. A
        rebuild of eco-20 that moved one buffer would pass ``base_layers``, and
@@ -199,8 +200,9 @@ names are the testbench runs (``+test=NAME``) and the flow's records in runs/.
        geometry (eco/a0_base.digest), and a build that differs fails.
        ``make signoff`` signs off all three configurations from release 1.5
        on.
-     - ``make a0-digest-selftest``: a cell moved one site and a swapped master
-       are refused. The ECO configuration's ``rebuilt`` check.
+     - ``make base-digest-selftest`` (``make a0-digest-selftest`` at release
+       1.5): a cell moved one site and a swapped master are refused. The ECO
+       configuration's ``rebuilt`` check.
    * - DR-12
      - With ``REPLAY_TIMEOUT`` 0 at A1, flits 10 to 12 outstanding and flit
        12 lost, the host acknowledges up to 11 and, with no later flit, sends
