@@ -301,7 +301,9 @@ the route, and ``make eco-clean`` removes ``build/eco``.
        is missed, places the fillers and writes ``reports/route_summary.rpt``
    * - ``eco_final``
      - ``final.odb``
-     - writes ``final.def``, ``final.v``, ``final.sdc``, ``final.spef``,
+     - writes ``final.def``, ``final.v`` and ``final.spef``, reads the
+       constraints again on the extracted wires (the port budgets' reference
+       register is taken when they are read), then writes ``final.sdc``,
        ``reports/final_timing.rpt`` and ``reports/eco_changes.rpt``, after
        which make merges ``final.gds``
 
