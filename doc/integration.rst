@@ -136,22 +136,23 @@ at every corner that it signs off.
      - TT
      - FF
    * - ``clk`` mean arrival at the registers (insertion delay)
-     - 313.5 ps
-     - 241.5 ps
-     - 204.1 ps
+     - 339.6 ps
+     - 258.5 ps
+     - 215.7 ps
    * - ``reg_clk`` mean arrival at the registers
-     - 187.6 ps
-     - 143.7 ps
-     - 120.7 ps
+     - 198.3 ps
+     - 151.2 ps
+     - 126.5 ps
    * - largest offset of a port register from its clock's mean
-     - 22.7 ps
-     - 19.3 ps
-     - 18.9 ps
+     - 24.5 ps
+     - 21.0 ps
+     - 19.0 ps
 
-The figures are those of the sign-off run of the frozen layout, and the
-largest offsets are on ``clk``. Every port register must lie within 30 ps of
-its clock's mean arrival. The largest skew over the registers of one clock at
-any corner is 36.3 ps.
+The figures are those of the whole sign-off of the frozen layout, route-21
+(run rec21, its ``clocks`` check), and the largest offsets are on ``clk``.
+Every port register must lie within 30 ps of its clock's mean arrival. The
+largest skew over the registers of ``clk`` at SS is 38.5 ps (``make
+layout-reports``, run lr-21). The ECO layout keeps the clock tree.
 
 Port budgets
 ------------
@@ -387,8 +388,8 @@ each rail (21 mV at 0.7 V). The analysis is static and holds the bump points
 at the ideal supply, so the drop in the bumps and the package is not part of
 the figure.
 
-The figures come from the whole sign-off of route-13, the frozen layout, in run
-signoff-3, and from ``make macro-drop`` in the same run.
+The figures come from the whole sign-off of route-21, the frozen layout, in run
+rec21, and from scripts/macro_drop.py on that run's drop files (run md-21).
 
 .. list-table::
    :header-rows: 1
@@ -397,24 +398,17 @@ signoff-3, and from ``make macro-drop`` in the same run.
      - value
      - limit
    * - worst static drop at a standard cell, VDD and VSS
-     - 14.6 mV and 15.7 mV
+     - 15.5 mV and 17.1 mV
      - 21 mV
-   * - worst static drop at a macro's pins, VDD and VSS, as ``make macro-drop``
-       estimates it
-     - 17.5 mV and 18.3 mV
-     - 21 mV
-   * - worst static drop at a command-table register file, VDD and VSS, as the
-       sign-off's analysis gives it
-     - 53.7 mV and 53.8 mV (open, see below)
+   * - worst static drop at a macro's pins, as ``make macro-drop`` estimates
+       it
+     - 18.3 mV
      - 21 mV
    * - power at TT with the workload's activity
-     - 103.6 mW
+     - 101.6 mW
      - none
-   * - of which the macros
-     - 42.6 mW
-     - none
-   * - of which the clock network
-     - 10.3 mW
+   * - of which the macros, at the specification's figures
+     - 42.0 mW
      - none
 
 The sign-off's analysis reports a macro's drop at one M1 point in the macro's
@@ -684,25 +678,20 @@ a driving cell, or gives a port delay that is not a plain number.
 What is not signed off
 ----------------------
 
-The items below are open as of the last whole sign-off runs, both in run
-signoff-3 (``make signoff`` on a clean checkout), which said SIGNOFF OPEN for
-the frozen layout and for the ECO layout.
+The whole sign-off of the frozen layout in the development build (run rec21) said SIGNOFF PASS. The clean-checkout run of both layouts (signoff-11) had not ended when these notes were written. The items below are what the sign-off does not cover.
 
-* The static drop at the macros: both sign-offs report 53.7 to 53.9 mV at the
-  command-table register files against 21 mV, and say SIGNOFF OPEN. The
-  analysis's resistor network leaves out the M9 strap at each macro's edge
-  (runs/closure.rst), so the row in tb/pending starts with 'tool:'. The
-  project's estimate, ``make macro-drop``, gives at most 18.3 mV on the frozen
-  layout and 18.4 mV on the ECO layout. It is an estimate, not an analysis of
-  the network: a chip-level drop analysis of the block should check the
-  macros' pins with a tool that models the straps across the macro edges.
-* Hold inside the block is +0.9 ps at FF on release 1.4's frozen layout and
-  +1.8 ps on its ECO layout and on A1 (runs release-1.4, signoff-9 and
-  rec-a1), a small margin: the flow repairs hold to 5 ps after routing, and
-  the sign-off's extraction reads flop-to-macro paths a few ps worse than the
-  flow's (runs/hold_repair.rst). The block has not been timed inside a chip,
-  flat or through its models, so how much of it a chip's own parasitics and
-  clock arrival leave is not measured.
+* Hold inside the block is +1.8 ps at FF on the frozen layout and +3.0 ps on
+  the ECO layout (runs rec21 and slack21e), on paths from the data buffers'
+  hold registers into the RAMs' write data, whose timing views exist only at
+  the typical corner, so both figures are estimates. The flow repairs hold to
+  5 ps after routing, and the sign-off's extraction reads flop-to-macro paths
+  a few ps worse than the flow's (runs/hold_repair.rst). The block has not
+  been timed inside a chip, flat or through its models, so how much of it a
+  chip's own parasitics and clock arrival leave is not measured.
+* The power at TT is 101.6 mW on the frozen layout, above the 96.7 mW that
+  release 1.3 set as the project's target; the macros count at the
+  specification's figures and the activity comes from a simulation without
+  cell delays, so it is an estimate.
 * The accuracy of the timing models against the layout is not measured, since
   no chip has been timed with a model against the same chip timed flat. The
   models rest on typical-only macro views, so their SS and FF figures are

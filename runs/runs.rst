@@ -888,3 +888,80 @@ repair, DRC the router's markers left. Area is the design area including the
      - not judged
      - not judged
      - a1_eco.rst
+   * - route-21
+     - 7328e2d (stepping B0)
+     - final: 80,041 cells from synthesis, utilization 63.7%; sign-off slack
+       +32.0 ps setup at SS, hold +1.8 ps at FF, +4.0 at SS, +6.2 at TT
+       (slack21); hold cells 2,691, 211.4 um2 (ht-21); layout reports pass
+       (lr-21: SLVT 19.2%, port-register offset 23.0 ps, 82 spare groups,
+       54.3 um)
+     - +31.6
+     - 0.0
+     - +5.1
+     - 22
+     - 0
+     - 33,761
+     - release_1_6.rst
+   * - eco-21
+     - 7328e2d
+     - ECO of route-21: 0 banned left, 2,559 swapped, 7 other changes (0.01%);
+       sign-off slack +19.6 ps setup at SS, hold +3.0 ps at FF, +4.8 at SS,
+       +7.9 at TT (slack21e); hold cells 2,697, 211.7 um2 (eht-21); eco-checks,
+       the ECO's layout reports (elr-21) and the base digest (eco/b0_base.digest
+       written from it) pass
+     - +11.5
+     - 0.0
+     - +5.2
+     - not judged
+     - 0
+     - 33,789
+     - release_1_6.rst
+   * - rec21
+     - 7328e2d (development build, route-21)
+     - whole sign-off of the frozen design with ``--record``, three cores,
+       beside the ECO's, 05:06 to 07:53: SIGNOFF PASS (28
+       passed, record written and not compared); power 101.6 mW, drop 15.5
+       and 17.1 mV, port-register skew 24.5 ps, mutants 29 of 30 and 20 of
+       20, coverage 99.7% and 98.9%; 18.3 mV at the macros' pins from its
+       drop files (md-21)
+     - +32.0
+     - 0.0
+     - +1.8
+     - 22
+     - 0
+     - 33,761
+     - release_1_6.rst
+   * - rec21e
+     - 7328e2d (development build, eco-21)
+     - whole sign-off of the ECO with ``--record``: stopped twice, at 7 and at
+       81 minutes (the first by a stop of the frozen run's process group that
+       also held it, the second to free memory for signoff-11); not used
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 33,789
+     - release_1_6.rst
+   * - pow-a0
+     - ea3fd53 (release 1.4, rebuilt in a scratch clone)
+     - route-20 rebuilt and the sign-off's ``power`` check alone: 96.3 mW, as
+       recorded; instance power 54.30 mW against route-21's 59.61 mW
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 33,010
+     - release_1_6.rst
+   * - signoff-11
+     - aac584e (clean clone)
+     - ``make signoff`` with ``SIGNOFF_RECORD=1``, four threads, three cores
+       for each sign-off, the two side by side, from 06:53: route-21 bit for bit, eco-21 to the digest, every project check passed; both sign-offs in the shift mode's timing audit when recorded, every other check passed (23 and 25)
+     - +32.0
+     - 0.0
+     - +1.8
+     - 22
+     - 0
+     - 33,761
+     - release_1_6.rst

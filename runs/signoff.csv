@@ -5,19 +5,19 @@ knickpoint_tl,bench_cmd_latency_cycles,6
 knickpoint_tl,bench_rsp_latency_cycles,5
 knickpoint_tl,bench_rx_flits_per_cycle,1
 knickpoint_tl,bench_tx_flits_per_cycle,1
-knickpoint_tl,cell_area_um2,15204.1
+knickpoint_tl,cell_area_um2,15955
 knickpoint_tl,core_area_um2,52970.9
 knickpoint_tl,die_area_um2,53990.3
-knickpoint_tl,excepted_endpoints,4218
+knickpoint_tl,excepted_endpoints,4188
 knickpoint_tl,exceptions,16
-knickpoint_tl,hold_slack_ns,0.000907
+knickpoint_tl,hold_slack_ns,0.001838
 knickpoint_tl,max_delays_ns,0.7407
 knickpoint_tl,period_ns,0.7407
-knickpoint_tl,power_mw,96.3002
-knickpoint_tl,setup_slack_ns,0.041843
-knickpoint_tl,synth_cells,75818
-knickpoint_tl,timed_endpoints,92947
-knickpoint_tl,wire_length_um,1.19105e+06
+knickpoint_tl,power_mw,101.606
+knickpoint_tl,setup_slack_ns,0.032014
+knickpoint_tl,synth_cells,80023
+knickpoint_tl,timed_endpoints,98223
+knickpoint_tl,wire_length_um,1.29104e+06
 knickpoint_tl_a1,bench_banks_peak_at_mc,256
 knickpoint_tl_a1,bench_banks_peak_entries,288
 knickpoint_tl_a1,bench_cmd_latency_cycles,6
