@@ -678,7 +678,9 @@ a driving cell, or gives a port delay that is not a plain number.
 What is not signed off
 ----------------------
 
-The whole sign-off of the frozen layout in the development build (run rec21) said SIGNOFF PASS. The clean-checkout run of both layouts (signoff-11) had not ended when these notes were written. The items below are what the sign-off does not cover.
+Both layouts are signed off: \`\`make signoff\`\` on a clean checkout (run
+signoff-11) said SIGNOFF PASS on the frozen and on the ECO layout. The items
+below are what the sign-off does not cover.
 
 * Hold inside the block is +1.8 ps at FF on the frozen layout and +3.0 ps on
   the ECO layout (runs rec21 and slack21e), on paths from the data buffers'

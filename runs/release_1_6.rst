@@ -131,7 +131,7 @@ extracted wires; the flow gives +11.5 ps setup and +5.2 ps hold.
      - 96.30 mW
      - 101.61 mW (rec21)
      - 97.59 mW
-     - 102.9 mW (signoff-11's instance table)
+     - 102.9 mW (signoff-11)
    * - hold cells
      - 2,792, 219.2 um2
      - 2,691, 211.4 um2 (ht-21)
@@ -141,7 +141,7 @@ extracted wires; the flow gives +11.5 ps setup and +5.2 ps hold.
      - 15,204 um2
      - 15,955 um2
      - 15,238 um2
-     - not read
+     - 15,983 um2
 
 The worst setup path of route-21 at SS is the write buffer's RAM read into
 the output skid (``u_wdb.u_store.g_bank[0].u_bank.u_high.u_macro`` to
@@ -240,10 +240,10 @@ Signoff-11
 ----------
 
 ``make signoff THREADS=4 SIGNOFF_JOBS=3 SIGNOFF_RECORD=1`` on a clean clone of
-aac584e with an empty home folder (run signoff-11, 06:53 to past 09:30, unfinished when this record was written). The
+aac584e with an empty home folder (run signoff-11, 06:53 to 09:46). The
 build steps rebuilt route-21 bit for bit (final.def and the synthesized
 netlist equal to the development build's) and eco-21 to the committed base
-digest. Every project check passed. Both sign-offs were in the shift mode's timing audit when this record was written, with every other check passed; the excerpts below are their output up to then.
+digest. Every project check passed, both whole sign-offs said SIGNOFF PASS, and make ended with "signoff: every check passed and both sign-offs say SIGNOFF PASS". The frozen design's recorded figures equal rec21's. ``make macro-drop`` and ``make macro-drop-eco`` gave 18.3 mV at the macros' pins on both.
 
 Frozen design (route-21):
 
@@ -275,6 +275,15 @@ Frozen design (route-21):
    PASS  gatesim      24 of 24 items passed
    PASS  drc          3 of 3 items passed
    PASS  mutants      2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          23 of 23 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS knickpoint_tl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ECO (eco-21):
 
@@ -306,6 +315,15 @@ ECO (eco-21):
    PASS  gatesim      24 of 24 items passed
    PASS  drc          3 of 3 items passed
    PASS  mutants      2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS knickpoint_tl_eco: 30 passed; not applicable: antenna, levels, faults, record
 
 Not run in this release: ``signoff run --release`` on either configuration,
 and ``make ci`` as a whole (each of its targets ran in the development build

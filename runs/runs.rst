@@ -957,7 +957,9 @@ repair, DRC the router's markers left. Area is the design area including the
    * - signoff-11
      - aac584e (clean clone)
      - ``make signoff`` with ``SIGNOFF_RECORD=1``, four threads, three cores
-       for each sign-off, the two side by side, from 06:53: route-21 bit for bit, eco-21 to the digest, every project check passed; both sign-offs in the shift mode's timing audit when recorded, every other check passed (23 and 25)
+       for each sign-off, the two side by side, from 06:53: route-21 bit for bit, eco-21 to the digest, every project check passed,
+       SIGNOFF PASS on both (28 and 30 passed), to 09:46; ECO power
+       102.9 mW, drop 15.9 and 17.5 mV
      - +32.0
      - 0.0
      - +1.8

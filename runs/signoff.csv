@@ -39,16 +39,16 @@ knickpoint_tl_eco,bench_cmd_latency_cycles,6
 knickpoint_tl_eco,bench_rsp_latency_cycles,5
 knickpoint_tl_eco,bench_rx_flits_per_cycle,1
 knickpoint_tl_eco,bench_tx_flits_per_cycle,1
-knickpoint_tl_eco,cell_area_um2,15237.6
+knickpoint_tl_eco,cell_area_um2,15982.7
 knickpoint_tl_eco,core_area_um2,52970.9
 knickpoint_tl_eco,die_area_um2,53990.3
-knickpoint_tl_eco,excepted_endpoints,4218
+knickpoint_tl_eco,excepted_endpoints,4188
 knickpoint_tl_eco,exceptions,16
-knickpoint_tl_eco,hold_slack_ns,0.001791
+knickpoint_tl_eco,hold_slack_ns,0.003004
 knickpoint_tl_eco,max_delays_ns,0.7407
 knickpoint_tl_eco,period_ns,0.7407
-knickpoint_tl_eco,power_mw,97.5866
-knickpoint_tl_eco,setup_slack_ns,0.020991
-knickpoint_tl_eco,synth_cells,75818
-knickpoint_tl_eco,timed_endpoints,92947
-knickpoint_tl_eco,wire_length_um,1.19193e+06
+knickpoint_tl_eco,power_mw,102.934
+knickpoint_tl_eco,setup_slack_ns,0.019628
+knickpoint_tl_eco,synth_cells,80023
+knickpoint_tl_eco,timed_endpoints,98223
+knickpoint_tl_eco,wire_length_um,1.29204e+06
