@@ -678,7 +678,7 @@ a driving cell, or gives a port delay that is not a plain number.
 What is not signed off
 ----------------------
 
-Both layouts are signed off: \`\`make signoff\`\` on a clean checkout (run
+Both layouts are signed off: ``make signoff`` on a clean checkout (run
 signoff-11) said SIGNOFF PASS on the frozen and on the ECO layout. The items
 below are what the sign-off does not cover.
 
