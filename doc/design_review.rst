@@ -52,9 +52,11 @@ names are the testbench runs (``+test=NAME``) and the flow's records in runs/.
        controller, more than 256 at once, so in more than two banks, with every
        bank in use. Two-lane runs of the same test (``make bench-lanes2``).
        The review asked for more than 384 outstanding and all 512 entries used.
-       This design frees an entry when the memory controller is done with it, so
-       the buffers bound the entries in use to about 290 and that case cannot
-       arise.
+       A write keeps its entry until its R is taken into the response queue, so
+       all entries can be in use while the host withholds response credits. No
+       run covers that case: ``banks`` reaches 288 entries in use at most
+       (signoff-11), and ``credits``, which withholds response credits for 700
+       cycles, does not count the entries in use.
    * - DR-4
      - A four-header flit on an idle block issued its commands in cycles 5 to 8,
        over the bound of 6.

@@ -413,7 +413,8 @@ read lines of the same command-table bank.
 
 The block queues at most 16 responses. While 13 or more responses are in the
 response queue, it chooses no template whose stream slots carry the last chunk
-of a read's last line, and write completions wait, so read data and write
+of a read's last line, or the last chunk of a line before cycle 5 after its
+transfer on ``mc_rd``, and write completions wait, so read data and write
 responses stop until the host returns response credits. A host that withholds
 response credits therefore stops the transmit stream, and never deadlocks it.
 
