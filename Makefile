@@ -23,7 +23,7 @@ include eco/kit.mk
 include eco/eco.mk
 include eco/digest.mk
 
-.PHONY: help ci signoff-bench signoff-mutants signoff-coverage early slack-gate slack-gate-selftest \
+.PHONY: help ci grid-rules eco-grid-rules grid-rules-selftest signoff-bench signoff-mutants signoff-coverage early slack-gate slack-gate-selftest \
         route-gate route-gate-selftest macro-views macro-views-selftest equiv-placed equiv-final signoff signoff-run power-sources power-sources-check \
         macro-drop macro-drop-eco macro-drop-selftest
 
@@ -94,9 +94,42 @@ route-gate-selftest:
 	! python3 scripts/count_gate.py tests/cases/route_markers.rpt router_violations tests/cases/pending_empty
 	! python3 scripts/count_gate.py tests/cases/route_unparsed.rpt router_violations tests/cases/pending_empty
 
+# the kit's M8, M9 and V8 rules over the whole merged layout, spacing chosen by the whole lengths
+# of the facing edges (scripts/grid_rules.py says which rules it judges). the sign-off's deck runs
+# on a sample of the die's windows and does not judge a gap at a tip beside a side
+GRID_RULES = $(KLAYOUT_PYTHON) scripts/grid_rules.py --tech $(KIT_LYT) $(1) $(2)
+GRID_CASES := $(BUILD)/grid_rules_cases
+
+grid-rules: $(FINAL_GDS)
+	@mkdir -p $(PNR_DIR)/reports
+	$(call GRID_RULES,$(FINAL_GDS),$(PNR_DIR)/reports/grid_rules.txt)
+
+eco-grid-rules: $(ECO_GDS)
+	@mkdir -p $(ECO_DIR)/reports
+	$(call GRID_RULES,$(ECO_GDS),$(ECO_DIR)/reports/grid_rules.txt)
+
+# small layouts written by tests/cases/grid_rules_cases.py: the clean one passes, each fault is
+# found under its rule, and a layout without M8 or a missing file cannot be judged (exit 2)
+grid-rules-selftest:
+	@rm -rf $(GRID_CASES)
+	$(KLAYOUT_PYTHON) tests/cases/grid_rules_cases.py $(GRID_CASES)
+	@failed=0; \
+	while read -r name expected rule; do \
+	  status=0; \
+	  $(call GRID_RULES,$(GRID_CASES)/$$name.gds,$(GRID_CASES)/$$name.txt) > $(GRID_CASES)/$$name.log 2>&1 || status=$$?; \
+	  found=-; \
+	  if [ "$$rule" != - ]; then found=$$(grep -c "^$$rule " $(GRID_CASES)/$$name.txt) || true; fi; \
+	  echo "$$name: status $$status (expected $$expected), markers of $$rule: $$found, $$(tail -n 1 $(GRID_CASES)/$$name.log)"; \
+	  if [ $$status -ne $$expected ]; then failed=1; fi; \
+	  if [ "$$rule" != - ] && { [ -z "$$found" ] || [ "$$found" = 0 ]; }; then failed=1; fi; \
+	done < $(GRID_CASES)/cases.txt; \
+	if [ $$failed -ne 0 ]; then echo "grid-rules-selftest: a case gave the wrong result"; exit 1; fi
+	@echo "grid-rules-selftest: the clean case passes, every fault is found and unreadable layouts fail"
+
 ci: signoff-bench signoff-mutants signoff-coverage place check-floorplan slack-gate early route route-gate \
     equiv-final equiv-selftest macro-views-selftest kit-update-selftest eco eco-checks eco-route-gate equiv-eco \
-    pin-order-selftest standalone-sdc-selftest macro-drop-selftest hold-table-selftest base-digest-check base-digest-selftest
+    pin-order-selftest standalone-sdc-selftest macro-drop-selftest hold-table-selftest base-digest-check base-digest-selftest \
+    gds grid-rules eco-grid-rules grid-rules-selftest
 	@echo "ci: every check passed"
 
 # the last netlists of the flow are proved against the RTL
@@ -143,7 +176,7 @@ SIGNOFF_CHECKS := check-floorplan slack-gate early route-gate equiv-final scan-s
                   power-sources-check bench-gates hold-table hold-table-selftest \
                   kit-update-selftest eco-checks eco-checks-selftest eco-route-gate eco-layout-reports \
                   equiv-eco pin-order-check pin-order-selftest standalone-sdc-selftest eco-hold-table \
-                  base-digest-check base-digest-selftest
+                  base-digest-check base-digest-selftest grid-rules eco-grid-rules grid-rules-selftest
 ECO_CONFIG := signoff/knickpoint_tl_eco.toml
 # cores for each of the two sign-offs, which run at once: at three each they fit the machine's
 # memory together

@@ -1,5 +1,7 @@
 # included after flow/flow.mk, whose exports, hooks and kit views it uses
-ECO_START ?= $(BUILD)/pnr/final.odb
+# the frozen design as routed, before flow/grid_fix.tcl mends its supply grid: the ECO mends
+# its own grid at its end (eco/eco_grid_fix.tcl)
+ECO_START ?= $(BUILD)/pnr/routed.odb
 ECO_DIR ?= $(BUILD)/eco
 KIT_UPDATE ?= $(BUILD)/kit
 ECO_HOOKS ?=
@@ -58,7 +60,8 @@ endef
 $(eval $(call eco_stage,eco_swap,$(ECO_DIR)/frozen.odb,eco_swap.odb))
 $(eval $(call eco_stage,eco_repair,$(ECO_DIR)/eco_swap.odb,eco_repair.odb))
 $(eval $(call eco_stage,eco_route,$(ECO_DIR)/eco_repair.odb,eco_route.odb))
-$(eval $(call eco_stage,eco_final,$(ECO_DIR)/eco_route.odb,final.odb))
+$(eval $(call eco_stage,eco_grid_fix,$(ECO_DIR)/eco_route.odb flow/grid_fix.tcl,eco_grid_fixed.odb))
+$(eval $(call eco_stage,eco_final,$(ECO_DIR)/eco_grid_fixed.odb,final.odb))
 
 $(ECO_DEF): $(ECO_DIR)/final.odb
 	@test -s $@

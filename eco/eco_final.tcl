@@ -1,4 +1,4 @@
-set eco_input eco_route.odb
+set eco_input eco_grid_fixed.odb
 source [file join [file dirname [info script]] eco_common.tcl]
 read_frozen $results_dir/frozen_cells.txt
 

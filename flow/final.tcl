@@ -12,7 +12,7 @@ foreach lib [concat $slow_libs $macro_libs] {
 foreach lib [concat $fast_libs $macro_libs] {
   read_liberty -corner fast $lib
 }
-read_db $results_dir/routed.odb
+read_db $results_dir/grid_fixed.odb
 set ::clock_tree_built 1
 source $rc_script
 

@@ -75,7 +75,8 @@ $(eval $(call pnr_stage,cts_repair,$(PNR_DIR)/scan_reorder.odb $(FUNC_SDC),$(PNR
 $(eval $(call pnr_stage,groute,$(PNR_DIR)/cts.odb $(FUNC_SDC),$(PNR_DIR)/cts.odb,grouted.odb))
 $(eval $(call pnr_stage,groute_hold,$(PNR_DIR)/grouted.odb $(FUNC_SDC) flow/hold_trim.tcl $(PNR_HOOKS),$(PNR_DIR)/grouted.odb,grouted_hold.odb))
 $(eval $(call pnr_stage,route,$(PNR_DIR)/grouted_hold.odb $(FUNC_SDC) $(PNR_HOOKS),$(PNR_DIR)/grouted_hold.odb,routed.odb))
-$(eval $(call pnr_stage,final,$(PNR_DIR)/routed.odb $(FUNC_SDC),$(PNR_DIR)/routed.odb,final.odb))
+$(eval $(call pnr_stage,grid_fix,$(PNR_DIR)/routed.odb,$(PNR_DIR)/routed.odb,grid_fixed.odb))
+$(eval $(call pnr_stage,final,$(PNR_DIR)/grid_fixed.odb $(FUNC_SDC),$(PNR_DIR)/grid_fixed.odb,final.odb))
 
 # the DEF is written with the last checkpoint
 $(PLACED_DEF): $(PLACED_ODB)

@@ -6,6 +6,9 @@
 # on to the strap's far edge and puts every M8 to M9 via on its strap's centre line. with
 # macro_stacks_full_width, a macro stack's top via gets the full row of cuts of a strap crossing,
 # so that every via on an M9 strap has the same cut columns.
+# where an M9 strap lies partly over a macro's body and partly over the rows beside it, the ends
+# run on and the widened macro stacks meet the rail stacks on one stretch of strap and break the
+# kit's M8 and V8 rules; flow/grid_fix.tcl mends those straps after routing, in M8 and V8 alone.
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
