@@ -272,8 +272,13 @@ Method
 ------
 
 The ECO works on the frozen routed database, which ``ECO_START`` names
-(``build/pnr/final.odb`` by default) and make copies to ``build/eco``, so that
-a later run of the flow does not change the ECO's start. ``make eco`` runs four
+(``build/pnr/routed.odb`` by default, the frozen design as routed before the
+flow mends its supply grid) and make copies to ``build/eco``, so that a later
+run of the flow does not change the ECO's start. The ECO mends its own grid in
+the same way before its final stage. It does not start from the mended
+database, because its router wires the touched nets around the grid's shapes:
+started from route-22's mended grid in a trial, it wired 2,981 nets otherwise
+than eco-21, and B0's base no longer matched its digest. ``make eco`` runs five
 stages, each a script in ``eco/`` that reads the database of the stage before
 with the updated SS and FF Liberty, the updated placement RC and the functional
 constraints, and saves its own database. A stage is redone only when the
@@ -299,6 +304,11 @@ the route, and ``make eco-clean`` removes ``build/eco``.
      - ``eco_route.odb``
      - routes the touched nets again, repairs on extracted wires where a margin
        is missed, places the fillers and writes ``reports/route_summary.rpt``
+   * - ``eco_grid_fix``
+     - ``eco_grid_fixed.odb``
+     - mends the supply grid in M8 and V8 where an M9 strap lies over a
+       macro's body and over the rows beside it, with flow/grid_fix.tcl (the
+       design plan, section Clock tree and power, says how)
    * - ``eco_final``
      - ``final.odb``
      - writes ``final.def``, ``final.v`` and ``final.spef``, reads the

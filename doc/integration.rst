@@ -370,9 +370,14 @@ block has no other supply pin, and the chip connects on M9 alone.
 Via stacks join the M9 straps to the M8 straps, the rails and the macros' M4
 supply pins. The grid builder leaves M8 out over the macros, so a macro's M9
 straps are joined to the rest of the grid where they leave the macro. Every
-M8 strap that reaches an M9 strap of its net crosses it fully, and every M8
-to M9 via is centred on its M9 strap. Crossings of M8 straps and the macros'
-stacks have 14 cuts, and the stacks to the rails have 2.
+M8 strap that reaches an M9 strap of its net crosses it fully, or ends at its
+edge, and every M8 to M9 via is centred on its M9 strap. Crossings of M8
+straps and the macros' stacks have 14 cuts, and the stacks to the rails have
+2. On the VSS strap at x 42.88 to 44.48 um, which lies over the west edge of
+each bank-0 high RAM of the data buffers and over the rows beside it, an M8
+bar under the strap joins the macro's stacks to the rail stacks, and the
+macro's stacks have 2 cuts or none of their own (the design plan, section
+Clock tree and power).
 
 The drop analysis assumes flip-chip bumps on a 50 um grid whose first site is
 25 um from the die's south-west corner in x and y, which gives six columns and

@@ -418,6 +418,24 @@ analysis joins a strap's nodes in order of position and broke the strap where
 macro-drop`` estimates the drop at the macros' pins beside the sign-off's
 figure.
 
+One M9 strap of VSS, at x 42.88 to 44.48 um, lies over the west edge of each
+bank-0 high RAM of the two data buffers and over the rows beside it. There
+the run-on M8 ends and the widened macro stacks met the rail stacks at
+unrelated heights and broke the kit's M8 and V8 rules (runs/release_1_7.rst).
+A stage after detailed routing, flow/grid_fix.tcl, mends such straps in M8 and
+V8 alone: it cuts the M8 ends back to the strap's near edge and removes their
+crossings, and puts one M8 bar, 0.88 um wide, under the strap along the
+macro's height, which joins the macro's stacks to the rail stacks' pads. Each
+macro stack has the rail stacks' two-cut via on the centre line where its
+cuts keep the V8 spacing of 57 nm from every other cut, and reaches M9
+through the bar where they would not (45 of the 122). On route-21's routed
+database it cut back 175 ends and removed 297 vias, and the cells, their
+places and every wire below M8 stayed as they were routed. ``make
+grid-rules`` and ``make eco-grid-rules`` measure the kit's M8, M9 and V8 rules
+over the whole GDS, each spacing chosen by the whole lengths of the two
+facing edges, since the sign-off's deck reads a sample of the die's windows
+and does not judge a tip beside a side (M8.S.2).
+
 The drop analysis feeds each rail from bump sites on a 50 um grid, VDD and VSS
 alternating like a checkerboard, each a 16 um pad on the M9 straps. A bump
 pitch of 50 um is a usual flip-chip pitch, and the checkerboard puts a rail's

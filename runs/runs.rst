@@ -967,3 +967,66 @@ repair, DRC the router's markers left. Area is the design area including the
      - 0
      - 33,761
      - release_1_6.rst
+   * - gr-21
+     - 765f3ed (route-21 and eco-21 rebuilt bit for bit on a new machine)
+     - ``scripts/grid_rules.py`` on route-21's GDS: 922 markers in M8.L.1,
+       M8.S.1, M8.S.2, M8.S.5, V8.S.1-2 and V8.W.1, all on the VSS strap at x
+       42.88 to 44.48 um beside the two bank-0 high RAMs; a whole-die run of
+       the flow's deck stopped after 43 minutes at its front-end rules, with
+       no result
+     - +31.6
+     - 0.0
+     - +5.1
+     - 22
+     - 0
+     - 33,761
+     - release_1_7.rst
+   * - eco-trial
+     - working tree before ed1e42c
+     - the ECO started from a frozen database with the supply grid mended:
+       every cell and place as eco-21, 2,981 nets wired otherwise, base
+       digest not matched; not used
+     - +12.0
+     - 0.0
+     - +4.9
+     - not judged
+     - 0
+     - 33,789
+     - release_1_7.rst
+   * - route-22
+     - ed1e42c (development build, dev-1)
+     - route-21's routed database through the grid mend (flow/grid_fix.tcl)
+       and the final views: DEF differs from route-21's in SPECIALNETS alone;
+       ``make grid-rules`` 0 markers
+     - +31.6
+     - 0.0
+     - +5.1
+     - 22
+     - 0
+     - 33,761
+     - release_1_7.rst
+   * - eco-22
+     - ed1e42c (development build, dev-1)
+     - the ECO from route-21's routed database with its own grid mend: DEF
+       differs from eco-21's in SPECIALNETS alone; base digest matches
+       eco/b0_base.digest; ``make eco-grid-rules`` 0 markers; eco-checks,
+       eco-route-gate, the ECO's layout reports and hold table pass
+     - +11.5
+     - 0.0
+     - +5.2
+     - not judged
+     - 0
+     - 33,789
+     - release_1_7.rst
+   * - dev-drc
+     - ed1e42c (development build, route-22)
+     - sign-off ``--only drc,ir --seed 2``: drc passed on 116 of 580
+       windows, ir 15.5 and 17.1 mV; ``scripts/macro_drop.py`` on its drop
+       files 18.3 mV
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 33,761
+     - release_1_7.rst
