@@ -101,6 +101,28 @@ digest no longer matched::
 Started from the routed database, the ECO rebuilt eco-21's DEF bit for bit
 before the mend.
 
+The sign-off's own draw
+-----------------------
+
+The report names ``--only drc --seed 2`` as a draw of windows that covers the
+first reported place. Run r21-drc is that draw on route-21's DEF and GDS, in a
+worktree of release 1.6's documents (765f3ed)::
+
+   FAIL  drc          3 of 8 items passed, 1214 s
+           fail rule/M8.L.1: 16 of 'Minimum feature length of M8 : 40nm' at (44.44, 7.34) in knickpoint_tl, ...
+           fail rule/M8.S.1: 2 of 'Min. spacing between two M8' edges, when both edges are >= 80 nm : 40nm' at (43.36, 4.29) ...
+           fail rule/M8.S.5: 4 of 'Min. spacing between two M8' edges, when one of the edges is >= 80 nm and < 120 nm : 80nm' ...
+           fail rule/V8.S.1-2: 20 of 'Min. spacing between V8 : 57.nm' at (43.74, 1.12) in knickpoint_tl, ...
+           fail rule/V8.W.1: 36 of 'Exact width of a V8 instance' at (43.60, 2.69) in knickpoint_tl, ...
+           note: the deck ran on 116 of the die's 580 windows; --seed draws others
+
+Run dev-drc is the same draw, with ``ir``, on route-22 of the development
+build::
+
+   PASS  ir           2 of 2 items passed, 1165 s
+   PASS  drc          3 of 3 items passed, 1646 s
+           note: the deck ran on 116 of the die's 580 windows; --seed draws others
+
 The mended databases
 --------------------
 

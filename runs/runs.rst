@@ -993,6 +993,17 @@ repair, DRC the router's markers left. Area is the design area including the
      - 0
      - 33,789
      - release_1_7.rst
+   * - r21-drc
+     - 765f3ed (route-21's DEF and GDS of gr-21)
+     - sign-off ``--only drc --seed 2``: FAIL, M8.L.1, M8.S.1, M8.S.5,
+       V8.S.1-2 and V8.W.1 (78 markers) in 116 of 580 windows
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 33,761
+     - release_1_7.rst
    * - route-22
      - ed1e42c (development build, dev-1)
      - route-21's routed database through the grid mend (flow/grid_fix.tcl)
