@@ -123,6 +123,17 @@ build::
    PASS  drc          3 of 3 items passed, 1646 s
            note: the deck ran on 116 of the die's 580 windows; --seed draws others
 
+The pictures below show the strap at y 3.4 to 5.2 um, x 42.2 to 45.0 um, in
+route-21 and in route-22: M8 in orange, V8 cuts in black, M9 outlined in blue
+and M7 in grey. scripts/grid_picture.py drew them from gr-21's and dev-1's
+GDS (``grid_picture.py --tech LYT GDS 42.2 3.4 45.0 5.2 PNG``).
+
+.. image:: grid_route21.png
+   :width: 600
+
+.. image:: grid_route22.png
+   :width: 600
+
 The mended databases
 --------------------
 
