@@ -148,8 +148,9 @@ at every corner that it signs off.
      - 21.0 ps
      - 19.0 ps
 
-The figures are those of the whole sign-off of the frozen layout, route-21
-(run rec21, its ``clocks`` check), and the largest offsets are on ``clk``.
+The figures are those of the whole sign-off of the frozen layout, route-22
+(run signoff-12, its ``clocks`` check; route-21's in run rec21 were the same),
+and the largest offsets are on ``clk``.
 Every port register must lie within 30 ps of its clock's mean arrival. The
 largest skew over the registers of ``clk`` at SS is 38.5 ps (``make
 layout-reports``, run lr-21). The ECO layout keeps the clock tree.
@@ -393,8 +394,9 @@ each rail (21 mV at 0.7 V). The analysis is static and holds the bump points
 at the ideal supply, so the drop in the bumps and the package is not part of
 the figure.
 
-The figures come from the whole sign-off of route-21, the frozen layout, in run
-rec21, and from scripts/macro_drop.py on that run's drop files (run md-21).
+The figures come from the whole sign-off of route-22, the frozen layout, in run
+signoff-12, and from scripts/macro_drop.py on that run's drop files (``make
+macro-drop`` in signoff-12); route-21's in runs rec21 and md-21 were the same.
 
 .. list-table::
    :header-rows: 1
@@ -684,11 +686,11 @@ What is not signed off
 ----------------------
 
 Both layouts are signed off: ``make signoff`` on a clean checkout (run
-signoff-11) said SIGNOFF PASS on the frozen and on the ECO layout. The items
+signoff-12) said SIGNOFF PASS on the frozen and on the ECO layout. The items
 below are what the sign-off does not cover.
 
 * Hold inside the block is +1.8 ps at FF on the frozen layout and +3.0 ps on
-  the ECO layout (runs rec21 and slack21e), on paths from the data buffers'
+  the ECO layout (run signoff-12), on paths from the data buffers'
   hold registers into the RAMs' write data, whose timing views exist only at
   the typical corner, so both figures are estimates. The flow repairs hold to
   5 ps after routing, and the sign-off's extraction reads flop-to-macro paths

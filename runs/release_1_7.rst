@@ -159,11 +159,47 @@ same. Run dev-1, the development build of commit ed1e42c:
      - matches eco/b0_base.digest
    * - sign-off ``ir`` (run dev-drc)
      - 15.5 and 17.1 mV, as rec21
-     - not run
+     - not run in dev-1
    * - ``make macro-drop`` on dev-drc's drop files
      - 18.3 mV, as md-21
-     - not run
+     - not run in dev-1
    * - ``make eco-checks``, ``eco-route-gate``, ``eco-layout-reports``,
        ``eco-hold-table``
      - not run in dev-1
      - pass
+
+Sign-off
+--------
+
+Run signoff-12 is ``make signoff THREADS=4 SIGNOFF_JOBS=3 SIGNOFF_RECORD=1``
+on a clean clone of 834f05b, from 02:59 to 06:12, the two whole sign-offs side
+by side from 04:00. It rebuilt route-21's routed database bit for bit, and
+route-22's and eco-22's DEFs equal to dev-1's; every project check passed,
+among them the base digest, the grid rules of both databases and their
+self-test::
+
+   base-digest-check: the base of build/eco/final.def and build/eco/final.gds matches eco/b0_base.digest
+   grid_rules: no marker in the judged rules of M8, M9 and V8
+   grid-rules-selftest: the clean case passes, every fault is found and unreadable layouts fail
+   macro-drop: pass, worst 18.3 mV at the macros' pins, limit 21.0 mV
+   signoff: every check passed and both sign-offs say SIGNOFF PASS
+
+The sign-offs' last lines and their ``drc`` items::
+
+   SIGNOFF PASS knickpoint_tl: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS knickpoint_tl_eco: 29 passed; not applicable: lock, antenna, levels, faults, record
+   PASS  drc          3 of 3 items passed, 5450 s
+           note: the deck ran on 116 of the die's 580 windows; --seed draws others
+
+The clone had no lock folder beside it, so ``lock`` was not applicable there,
+where signoff-11 had passed it. ``signoff run --only lock`` in the project's
+own tree passed on both configurations (run lock-1)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lock         1 of 1 items passed, 0 s
+
+With ``--record`` the record check writes the figures and compares none. Of
+the figures in runs/signoff.csv, only the ECO's setup and hold slack moved,
+from 19.628 to 19.622 ps and from 3.004 to 3.003 ps; the frozen design's, the
+power and every other figure equal signoff-11's. The drop was 15.5 and 17.1
+mV on route-22 and 15.9 and 17.5 mV on eco-22, as on route-21 and eco-21.

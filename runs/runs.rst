@@ -1041,3 +1041,28 @@ repair, DRC the router's markers left. Area is the design area including the
      - 0
      - 33,761
      - release_1_7.rst
+   * - signoff-12
+     - 834f05b (clean clone)
+     - ``make signoff`` with ``SIGNOFF_RECORD=1``, four threads, three cores
+       for each sign-off, the two side by side, 02:59 to 06:12: route-21's
+       routed database bit for bit, route-22 and eco-22 as dev-1, every
+       project check passed, SIGNOFF PASS on both (27 and 29 passed, ``lock``
+       not applicable in the clone); power 101.6 and 102.9 mW, drop 15.5 and
+       17.1 mV, and 15.9 and 17.5 mV
+     - +32.0
+     - 0.0
+     - +1.8
+     - 22
+     - 0
+     - 33,761
+     - release_1_7.rst
+   * - lock-1
+     - 37e13da (the project's tree)
+     - ``signoff run --only lock`` on both configurations: pass
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 33,761
+     - release_1_7.rst

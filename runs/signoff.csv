@@ -44,11 +44,11 @@ knickpoint_tl_eco,core_area_um2,52970.9
 knickpoint_tl_eco,die_area_um2,53990.3
 knickpoint_tl_eco,excepted_endpoints,4188
 knickpoint_tl_eco,exceptions,16
-knickpoint_tl_eco,hold_slack_ns,0.003004
+knickpoint_tl_eco,hold_slack_ns,0.003003
 knickpoint_tl_eco,max_delays_ns,0.7407
 knickpoint_tl_eco,period_ns,0.7407
 knickpoint_tl_eco,power_mw,102.934
-knickpoint_tl_eco,setup_slack_ns,0.019628
+knickpoint_tl_eco,setup_slack_ns,0.019622
 knickpoint_tl_eco,synth_cells,80023
 knickpoint_tl_eco,timed_endpoints,98223
 knickpoint_tl_eco,wire_length_um,1.29204e+06
