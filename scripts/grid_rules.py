@@ -7,9 +7,9 @@ facing edges, as the manual states it, so a gap at a short edge (a tip) is measu
 tip's rule: tip to side (M8.S.2) and the rules for edges of 60 to 120 nm (M8.S.4, M8.S.5). Gaps
 are measured between facing parallel edges whose projections overlap.
 
-Rules that the kit's own grids break as well (tip to tip, M8.S.3; the wide-line spacings M8.S.6
-to M8.S.8; the length-dependent widths M8.W.2 to M8.W.4; the via enclosures) are counted and
-printed but not judged.
+Tip to tip (M8.S.3) and the wide-line spacings (M8.S.6 to M8.S.8), which the kit's own grids
+break as well, are counted and printed but not judged. The length-dependent widths (M8.W.2 to
+M8.W.4) and the via enclosures (V8.M8.EN.1, V8.M9.EN.2) are not measured.
 
 usage: grid_rules.py --tech LYT GDS REPORT
 
