@@ -10,8 +10,9 @@
 # the cells, their places and every wire below M8 stay as they were routed:
 # - each M8 strap end that was run on across such a strap is cut back to the strap's near edge,
 #   and its crossing via is removed
-# - each macro stack's 14-cut via and its M8 wire are removed, and one M8 bar under the strap
-#   joins the macro's stacks and the rail stacks' pads beside them
+# - each macro stack's 14-cut via and its M8 wires (its pad and the wire to the centre line) are
+#   removed, and one M8 bar under the strap joins the macro's stacks and the rail stacks' pads
+#   beside them
 # - each macro stack gets the two-cut via of the rail stacks on the strap's centre line, unless
 #   its cuts would stand closer than the V8 spacing to another cut; it then reaches M9 through
 #   the bar
